@@ -89,3 +89,10 @@ max = 12.0
 [[goal]]
 figure = "bench_max_write_latency_cycles"
 max = 12
+
+# outline fixed at RTL freeze: a 1.6:1 die of 243.648 by 152.28 um, 54% starting
+# utilization of the frozen RTL's cells and macros over its core
+[[goal]]
+figure = "die_area_um2"
+min = 37102.0
+max = 37103.5
