@@ -259,6 +259,7 @@ module xfb
   xfb_patch_tracker u_patch_tracker (
     .clk                      (clk_group[1]),
     .rst_n                    (core_reset_n),
+    .scan_en                  (scan_en),
     .enable                   (enable),
     .stream_enable            (stream_enable),
     .vertex_close             (vertex_close),
@@ -307,6 +308,7 @@ module xfb
     xfb_primitive_buffer #(.STREAM(s)) u_primitive_buffer (
       .clk                (clk_group[s]),
       .rst_n              (core_reset_n),
+      .scan_en            (scan_en),
       .ppb_write          (ppb_write[s]),
       .ppb_write_position (ppb_write_position[s]),
       .ppb_write_data     (ppb_write_data[s]),

@@ -8,6 +8,7 @@ module xfb_mbist_collar
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  bist_command_t           bist_command,
 
   input  logic                    chip_enable,
@@ -15,6 +16,7 @@ module xfb_mbist_collar
   input  logic [ADDRESS_BITS-1:0] address,
   input  logic [BITS-1:0]         write_data,
 
+  output logic                    macro_clk,
   output logic                    macro_chip_enable,
   output logic                    macro_write_enable,
   output logic [ADDRESS_BITS-1:0] macro_address,
@@ -66,6 +68,22 @@ module xfb_mbist_collar
   assign macro_write_enable = active ? write : write_enable;
   assign macro_address = active ? command_address : address;
   assign macro_write_data = active ? background(command_address[0], checkerboard, invert) : write_data;
+
+  // The macro is clocked only in a cycle in which it takes an access, functional or BIST,
+  // as selected above; rd_out holds between accesses. In shift scan_en opens the gate every
+  // cycle, as on every other gate. The gate is the x4 cell, placed at the macro's clock pin.
+  xfb_clock_gate #(.MACRO_DRIVER(1'b1)) u_macro_gate (
+    .clk         (clk),
+    .enable      (macro_chip_enable),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
+  // A chip enable that is high in the low phase before an edge, while the gate's latch is
+  // open, gets a gated edge: the gated clock is high through the high phase after it.
+  macro_access_clocked: assert property (@(negedge clk) disable iff (rst_n !== 1'b1)
+    $past(macro_chip_enable) |-> macro_clk)
+  else $error("%m: chip enable high without a gated macro clock edge");
 
   // compare one cycle after the read
   logic compare;

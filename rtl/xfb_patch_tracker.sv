@@ -3,6 +3,7 @@ module xfb_patch_tracker
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
   input  logic          enable,
   input  logic [3:0]    stream_enable,
 
@@ -296,6 +297,7 @@ module xfb_patch_tracker
     ) u_descriptor_bank (
       .clk          (clk),
       .rst_n        (rst_n),
+    .scan_en      (scan_en),
       .chip_enable  (chip_enable),
       .write_enable (~bank_read),
       .address      (address),

@@ -5,6 +5,7 @@ module xfb_primitive_buffer
 ) (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   input  logic          ppb_write,
   input  logic [1:0]    ppb_write_position,
@@ -88,6 +89,7 @@ module xfb_primitive_buffer
   xfb_sram_64x256 #(.BIST_ID(4 + STREAM)) u_buffer (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .chip_enable  (ppb_write | drain_issue),
     .write_enable (ppb_write),
     .address      (ppb_write ? write_address : drain_pointer[5:0]),

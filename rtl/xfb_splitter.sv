@@ -226,6 +226,7 @@ module xfb_splitter
   xfb_sram_64x256 #(.BIST_ID(STREAM)) u_vertex_cache (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .chip_enable  (cache_write | cache_read),
     .write_enable (cache_write),
     .address      (cache_write ? stripe_slot : vertex_slot),

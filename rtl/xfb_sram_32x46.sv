@@ -5,6 +5,7 @@ module xfb_sram_32x46
 ) (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           scan_en,
   input  logic           chip_enable,
   input  logic           write_enable,
   input  logic [4:0]     address,
@@ -14,6 +15,7 @@ module xfb_sram_32x46
   output logic           bist_fail
 );
 
+  logic           macro_clk;
   logic           macro_chip_enable;
   logic           macro_write_enable;
   logic [4:0]     macro_address;
@@ -26,11 +28,13 @@ module xfb_sram_32x46
   ) u_collar (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .bist_command       (bist_command),
     .chip_enable        (chip_enable),
     .write_enable       (write_enable),
     .address            (address),
     .write_data         (write_data),
+    .macro_clk          (macro_clk),
     .macro_chip_enable  (macro_chip_enable),
     .macro_write_enable (macro_write_enable),
     .macro_address      (macro_address),
@@ -40,7 +44,7 @@ module xfb_sram_32x46
   );
 
   fakeram_32x46 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_chip_enable),
     .we_in   (macro_write_enable),
     .addr_in (macro_address),
