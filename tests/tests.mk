@@ -16,6 +16,8 @@ BENCH_CELLS := $(BUILD)/cell-models/asap7_cells.v
 
 # extra plusargs of a run, as design.json lists them
 BENCH_ARGS_bist_fault := +sram_fault=fakeram_32x46,fakeram7_64x256
+# the workload run also counts each macro's gated clock edges against its accesses
+BENCH_ARGS_workload := +macro_clock_counts
 
 .PHONY: sim bench-build check-faults-bench $(addprefix sim-,$(BENCH_TESTS))
 

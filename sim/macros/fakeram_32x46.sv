@@ -41,4 +41,10 @@ module fakeram_32x46 (
     end
   end
 
+  // gated clock edges against accesses
+  xfb_macro_clock_count u_clock_count (
+    .clk   (clk),
+    .ce_in (ce_in)
+  );
+
 endmodule
