@@ -69,10 +69,13 @@ equivalence: $(BUILD)/flow/2_place.odb $(SYNTH_DIR)/$(TOP).v
 	sed -e 's|@IN@|$(EQUIV_DIR)/in|g' -e 's|@LIBS@|$(EQUIV_LIBS)|' tools/equivalence.yaml > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > check.log 2>&1; status=$$?; tail -5 check.log; exit $$status
 
-# simulator runs of the project's own checks: file list, top, seed
+# simulator runs of the bench and of the own checks: file list, top, seed
 SIM_RUN = $(SIMULATOR) sim --threads 4 -f $(1) --top $(2) --seed $(3)
+SIM_ELAB = $(SIMULATOR) elab -f $(1) --top $(2)
 SIM_NETLIST := -nospecify
 SIM_TWO_STATE = --two-state=random:$(1) --two-state-module $(2)
+# the RTL and bench sources set no time unit of their own
+SIM_TIMESCALE := --timescale 1ns/1ps
 
 # the four tools of the flow must be on the path
 .PHONY: tools-check
