@@ -1,10 +1,10 @@
-# bench runs in Verilator, as the sign-off runs them
+# bench runs, twelve of them, on the simulator of tools/tools.mk
 BUILD ?= build
 BENCH_BUILD := $(BUILD)/bench
-BENCH_BINARY := $(BENCH_BUILD)/obj/xfb_tb
+BENCH_LIST := $(BENCH_BUILD)/bench.f
+BENCH_LAUNCHER := $(BENCH_BUILD)/xfb_tb
 BENCH_PERIOD_NS := 1
 BENCH_SEED ?= 1
-BENCH_THREADS := 4
 
 BENCH_TESTS := workload latency strips overflow backpressure link_errors registers bist \
 	bist_fault resets single_stream commit
@@ -13,33 +13,45 @@ BENCH_FILES := tb/xfb_model_pkg.sv tb/xfb_vertex_source.sv tb/xfb_axi_memory.sv 
 BENCH_RTL := rtl/xfb_pkg.sv $(filter-out rtl/xfb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_MACROS := $(sort $(wildcard sim/macros/*.sv))
 BENCH_CELLS := $(BUILD)/cell-models/asap7_cells.v
+BENCH_SOURCES := $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_CELLS) $(BENCH_FILES)
 
 # extra plusargs of a run, as design.json lists them
 BENCH_ARGS_bist_fault := +sram_fault=fakeram_32x46,fakeram7_64x256
 # the workload run also counts each macro's gated clock edges against its accesses
 BENCH_ARGS_workload := +macro_clock_counts
 
+# The block starts from random register values drawn from the seed. Started from X
+# instead, every gated macro clock takes an X edge in each cycle before the synchronous
+# reset lands, and the workload run counts those as idle edges.
+BENCH_COMMAND = $(call SIM_RUN,$(abspath $(BENCH_LIST)),xfb_tb,$(BENCH_SEED)) $(SIM_TIMESCALE) \
+	$(call SIM_TWO_STATE,$(BENCH_SEED),xfb)
+
 .PHONY: sim bench-build check-faults-bench $(addprefix sim-,$(BENCH_TESTS))
 
-bench-build: $(BENCH_BINARY)
+bench-build: $(BENCH_LAUNCHER)
 
-$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_FILES) $(BENCH_CELLS) tests/tests.mk
+# elaborated once, so that a source error stops make before the twelve runs
+$(BENCH_LIST): $(BENCH_SOURCES) tests/tests.mk tools/tools.mk
 	@mkdir -p $(BENCH_BUILD)
-	@echo "bench: building $@"
-	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-		-Wno-MODDUP -Wno-TIMESCALEMOD -Wno-UNOPTFLAT --x-initial unique --x-assign unique \
-		-j $(BENCH_THREADS) \
-		--Mdir $(BENCH_BUILD)/obj --top-module xfb_tb -o xfb_tb \
-		$(BENCH_RTL) $(BENCH_MACROS) $(BENCH_CELLS) $(BENCH_FILES) \
-		> $(BENCH_BUILD)/build.log 2>&1 || { grep -A3 "%Error" $(BENCH_BUILD)/build.log | head -40; exit 1; }
-	@touch $@
+	@echo "bench: elaborating $(BENCH_LIST)"
+	@printf '%s\n' $(abspath $(BENCH_SOURCES)) > $@.new
+	@$(call SIM_ELAB,$@.new,xfb_tb) $(SIM_TIMESCALE) > $(BENCH_BUILD)/build.log 2>&1 \
+		|| { tail -20 $(BENCH_BUILD)/build.log; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+# The runs and the fault cases take a launcher that holds the whole command. It is
+# rewritten only when the command changes, for example with a new BENCH_SEED.
+$(BENCH_LAUNCHER): $(BENCH_LIST) FORCE
+	@printf '#!/usr/bin/env bash\nexec %s "$$@"\n' '$(strip $(BENCH_COMMAND))' > $@.new
+	@chmod +x $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # a run passes on exit 0 with BENCH PASS as its last line of its own
-$(addprefix sim-,$(BENCH_TESTS)): sim-%: $(BENCH_BINARY)
-	@tests/bench_run.sh $(BENCH_BINARY) $(BENCH_BUILD)/$*.log +verilator+seed+$(BENCH_SEED) \
-		+test=$* $(BENCH_ARGS_$*) +period_ns=$(BENCH_PERIOD_NS)
+$(addprefix sim-,$(BENCH_TESTS)): sim-%: $(BENCH_LAUNCHER)
+	@tests/bench_run.sh $(BENCH_LAUNCHER) $(BENCH_BUILD)/$*.log +test=$* $(BENCH_ARGS_$*) \
+		+period_ns=$(BENCH_PERIOD_NS)
 
-sim: $(BENCH_BINARY)
+sim: $(BENCH_LAUNCHER)
 	@passed=0; failed=0; \
 	for test in $(BENCH_TESTS); do \
 		if $(MAKE) --no-print-directory sim-$$test; then passed=$$((passed + 1)); \
@@ -49,7 +61,7 @@ sim: $(BENCH_BINARY)
 	test $$failed -eq 0
 
 # the bench must fail on each bad input listed in tests/cases/bench_faults.txt
-check-faults-bench: $(BENCH_BINARY)
-	@tests/bench_faults.sh $(BENCH_BINARY) tests/cases/bench_faults.txt $(BENCH_BUILD)/faults
+check-faults-bench: $(BENCH_LAUNCHER)
+	@tests/bench_faults.sh $(BENCH_LAUNCHER) tests/cases/bench_faults.txt $(BENCH_BUILD)/faults
 
 check-faults: check-faults-bench
