@@ -1,7 +1,11 @@
-# outline
-set aspect_ratio 1.6
-set utilization 0.54
+# Outline, fixed at RTL freeze: a 1.6:1 die sized for 54% starting utilization of the frozen
+# RTL's cells and macros over its core (the specification, section on the outline). The
+# flow stops when the cells and macros fill more than 60% of this core, the most that the
+# placement density of 0.62 leaves room for.
+set die_width 243.648
+set die_height 152.28
 set core_margin 1.08
+set max_start_utilization 0.60
 
 # stripes, one per stream and shift group, west to east
 set stripes 4

@@ -5,13 +5,20 @@ source flow/steps.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The SRAM clock pins leave the tree builder, which would give them a tree of their own
-# clocked well ahead of the flops; they are hung on the register tree afterwards.
-set macro_clocks {}
+# Each SRAM macro is clocked through its own gate (x4), placed at the macro's clock pin. The
+# gates' clock pins leave the tree builder, which would give them a tree of their own clocked
+# well ahead of the flops; they are hung on the register tree afterwards.
+set macro_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set pin [$inst findITerm clk]
-    dict set macro_clocks [$inst getName] [$pin getNet]
+    set gclk [[$inst findITerm clk] getNet]
+    set driver [$gclk getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        error "clock: the clock pin of [$inst getName] is not driven by its gate"
+    }
+    set gate [$driver getInst]
+    set pin [$gate findITerm CLK]
+    dict set macro_gates [$inst getName] [list $gate [$pin getNet]]
     $pin disconnect
 }
 
@@ -51,10 +58,11 @@ while {[tree_depth core_clk $group0_clock_mux] - [tree_depth fabric_clk $fabric_
 puts [format "clock: fabric tree %.1f ps deep after %d buffers, group 0 tree %.1f ps" \
     [tree_depth fabric_clk $fabric_clock_mux] $fabric_buffers [tree_depth core_clk $group0_clock_mux]]
 
-# Each macro gets a buffer of its own on the net of its tree whose arrival, with that buffer,
-# puts the macro a set lead ahead of the mean of the flops: its inputs need 50 ps of hold, and
-# its read path gains the time. Nearer nets win where arrivals are close, and the buffer keeps
-# the macro's load off the shared net.
+# Each macro's gate is hung on the net of its tree whose arrival, with the gate's delay, puts
+# the macro pin a set lead ahead of the mean of the flops: the macro's inputs need 50 ps of
+# hold, and its read path gains the time. The gate's enable loses the lead and the gate's
+# delay from its budget. Nearer nets win where arrivals are close. The gate moves to the
+# macro's clock pin, and detailed placement below makes it legal.
 proc tree_nets {root} {
     set nets {}
     set pending [list $root]
@@ -81,8 +89,9 @@ proc nearest_load {net x y} {
     return [expr {$distance / double($::dbu)}]
 }
 set flop_mean [mean_clock_arrival core_clk slow]
-set wanted [expr {$flop_mean - $macro_clock_lead - $macro_clock_buffer_delay}]
-dict for {name root} $macro_clocks {
+set wanted [expr {$flop_mean - $macro_clock_lead - $macro_gate_delay}]
+dict for {name entry} $macro_gates {
+    lassign $entry gate root
     set pin [[$block findInst $name] findITerm clk]
     lassign [$pin getAvgXY] found x y
     set best $root
@@ -97,15 +106,26 @@ dict for {name root} $macro_clocks {
             set best $net
         }
     }
-    $pin connect $best
-    insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins "$name/clk"] \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name macro_clock_buffer \
-        -net_name macro_clock
+    [$gate findITerm CLK] connect $best
+    # beside the pin, on the side of the macro's edge that carries it
+    set macro_box [[$block findInst $name] getBBox]
+    set offset [expr {int($macro_gate_offset * $dbu)}]
+    if {$x > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+        set gate_x [expr {[$macro_box xMax] + $offset}]
+    } else {
+        set gate_x [expr {[$macro_box xMin] - $offset - [[$gate getMaster] getWidth]}]
+    }
+    $gate setLocation $gate_x [expr {int($y)}]
+    $gate setPlacementStatus PLACED
 }
+detailed_placement
 estimate_parasitics -placement
-dict for {name root} $macro_clocks {
-    puts [format "clock: %s at %.1f ps, flops at %.1f ps on average" $name \
-        [late_arrival [get_pins "$name/clk"]] $flop_mean]
+dict for {name entry} $macro_gates {
+    set gate [[lindex $entry 0] getName]
+    set gate_arrival [late_arrival [get_pins $gate/CLK]]
+    set macro_arrival [late_arrival [get_pins "$name/clk"]]
+    puts [format "clock: %s at %.1f ps through its gate %s (%.1f ps), flops at %.1f ps on average" \
+        $name $macro_arrival $gate [expr {$macro_arrival - $gate_arrival}] $flop_mean]
 }
 repair_clock_nets
 detailed_placement

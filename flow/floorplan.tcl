@@ -7,7 +7,7 @@ set dbu [$block getDbUnitsPerMicron]
 proc microns {value} { expr {double($value) / $::dbu} }
 proc snap {value grid} { expr {round(double($value) / $grid) * $grid} }
 
-# outline from the synthesized cell and macro area
+# synthesized cell and macro area
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -21,17 +21,18 @@ foreach inst [$block getInsts] {
 }
 set site_width 0.054
 set row_height 0.27
-# The die, core margin included, is the 1.6:1 outline; the core follows from it.
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set margin_sum [expr {2 * $core_margin * ($aspect_ratio + 1)}]
-set die_height [expr {($margin_sum + sqrt($margin_sum ** 2 - 4 * $aspect_ratio * (4 * $core_margin ** 2 - $core_area))) \
-    / (2 * $aspect_ratio)}]
-set die_height [expr {2 * $core_margin + [snap [expr {$die_height - 2 * $core_margin}] [expr {2 * $row_height}]]}]
-set die_width [expr {[snap [expr {$aspect_ratio * $die_height}] [expr {4 * $site_width}]]}]
+# The outline is fixed at RTL freeze (the specification gives its derivation); the flow
+# reports the starting utilization that the netlist gives it and stops when the cells and
+# macros no longer fit the frozen core.
 set core_width [expr {$die_width - 2 * $core_margin}]
 set core_height [expr {$die_height - 2 * $core_margin}]
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um, starting utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {100 * $start_utilization}]]
+if {$start_utilization > $max_start_utilization} {
+    error [format "floorplan: cells and macros fill %.1f%% of the frozen core, more than %.0f%%" \
+        [expr {100 * $start_utilization}] [expr {100 * $max_start_utilization}]]
+}
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \

@@ -36,8 +36,8 @@ set fabric_latency_buffer BUFx4_ASAP7_75t_L
 set fabric_latency_buffers 40
 set fabric_latency_tolerance 10
 set macro_clock_lead 90
-set macro_clock_buffer BUFx4_ASAP7_75t_L
-set macro_clock_buffer_delay 35
+set macro_gate_delay 60
+set macro_gate_offset 1.0
 set macro_clock_wire_cost 0.5
 
 # timing repair

@@ -121,26 +121,31 @@ def area(cells, master):
     return width * height
 
 
+# the outline fixed at RTL freeze, in um: die and core
+FROZEN_DIE = (243.648, 152.28)
+FROZEN_CORE = (241.488, 150.12)
+
+
 def check_outline(faults, targets, cells, floorplan):
     units = floorplan["units"]
     x0, y0, x1, y1 = floorplan["die"]
     width, height = (x1 - x0) / units, (y1 - y0) / units
     margin = float(targets["core_margin"])
-    core = (width - 2 * margin) * (height - 2 * margin)
+    core_width, core_height = width - 2 * margin, height - 2 * margin
     used = 0.0
     for component in floorplan["components"].values():
         if cells[component["master"]]["class"].startswith("CORE WELLTAP"):
             continue
         used += area(cells, component["master"])
-    utilization = used / core
-    aspect = width / height
-    print(f"outline: die {width:.2f} x {height:.2f} um, aspect {aspect:.3f}, starting utilization {utilization:.3f}")
-    if abs(utilization - float(targets["utilization"])) > 0.01:
-        faults.append(f"starting utilization {utilization:.3f}, target {targets['utilization']}")
-    if abs(aspect - float(targets["aspect_ratio"])) > 0.01:
-        faults.append(f"aspect ratio {aspect:.3f}, target {targets['aspect_ratio']}")
-    if targets["utilization"] != "0.54" or targets["aspect_ratio"] != "1.6":
-        faults.append("the floorplan settings leave the outline fixed at RTL freeze (1.6:1 at 54%)")
+    utilization = used / (core_width * core_height)
+    print(f"outline: die {width:.3f} x {height:.3f} um ({width * height:.0f} um2), core {core_width:.3f} x "
+          f"{core_height:.3f} um, starting utilization {utilization:.3f}")
+    if abs(width - FROZEN_DIE[0]) > 0.0005 or abs(height - FROZEN_DIE[1]) > 0.0005:
+        faults.append(f"die {width:.3f} x {height:.3f} um, frozen at {FROZEN_DIE[0]} x {FROZEN_DIE[1]} um")
+    if abs(core_width - FROZEN_CORE[0]) > 0.0005 or abs(core_height - FROZEN_CORE[1]) > 0.0005:
+        faults.append(f"core {core_width:.3f} x {core_height:.3f} um, frozen at {FROZEN_CORE[0]} x {FROZEN_CORE[1]} um")
+    if utilization > float(targets["max_start_utilization"]):
+        faults.append(f"starting utilization {utilization:.3f}, more than {targets['max_start_utilization']}")
 
 
 def macro_boxes(cells, placed):
