@@ -13,6 +13,7 @@ THREADS ?= 8
 -include tests/tests.mk
 -include models/models.mk
 -include scripts/scripts.mk
+-include flow/handoff.mk
 
 .PHONY: help test ci signoff signoff-run own-checks picture clean
 
@@ -22,6 +23,7 @@ help:
 	@echo "make synth     synthesis"
 	@echo "make place     through global placement"
 	@echo "make final     through routing, fill, GDS and hand-off views"
+	@echo "make handoff   every hand-off view of the final database in one folder"
 	@echo "make signoff   the whole block from a clean checkout through sign-off"
 	@echo "make model     protocol models (outside CI)"
 
@@ -38,9 +40,14 @@ own-checks: final
 signoff-run: final
 	signoff run signoff/$(TOP).toml -j $(THREADS) > $(BUILD)/signoff.log 2>&1; status=$$?; tail -60 $(BUILD)/signoff.log; exit $$status
 
-# the whole block from a clean checkout: layout, sign-off, then the own checks
-signoff: signoff-run
-	$(MAKE) own-checks
+# the whole block from a clean checkout: layout, sign-off, then the own checks, which run
+# whatever the sign-off verdict
+signoff: final
+	$(MAKE) signoff-run; signoff_status=$$?; \
+	$(MAKE) own-checks > $(BUILD)/own-checks.log 2>&1; checks_status=$$?; \
+	grep -E "PASS|FAIL|^ir-drop: (functional|shift|bist) V|^group|^fault|SLVT" $(BUILD)/own-checks.log; \
+	echo "sign-off exit $$signoff_status, own checks exit $$checks_status"; \
+	test $$signoff_status -eq 0 && test $$checks_status -eq 0
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,7 +1,8 @@
-# usage: IR_DESIGN=ODB IR_LOAD=functional|shift IR_RESULTS=FOLDER [IR_VCD=DUMP IR_WINDOW="BEGIN END"]
-#        [IR_POWER_TABLE=instances.tsv] $(PNR_RUN) scripts/ir_drop.tcl
+# usage: IR_DESIGN=ODB IR_LOAD=functional|shift|bist IR_RESULTS=FOLDER [IR_VCD=DUMP IR_WINDOW="BEGIN END"]
+#        [IR_POWER_TABLE=instances.tsv] [IR_BIST_MACRO=INSTANCE] $(PNR_RUN) scripts/ir_drop.tcl
 # The functional load needs the workload's dump for the SRAMs' access rates, and for the
-# cells' activity unless the sign-off power run's table is given.
+# cells' activity unless the sign-off power run's table is given. The bist load is the
+# functional one with IR_BIST_MACRO accessed in every cycle; it is reported, not judged.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set load $::env(IR_LOAD)
 set results $::env(IR_RESULTS)
@@ -14,6 +15,7 @@ set sram_access_mw 4.0
 set sram_shift_mw 1.0
 set_thread_count 4
 file mkdir $results
+source scripts/ir_outputs.tcl
 
 # typical corner, where the loads are stated
 source scripts/views.tcl
@@ -57,7 +59,7 @@ proc load_parasitics {} {
 # power of every instance, in watts, before scaling
 set power [dict create]
 set sram_power [dict create]
-if {$load eq "functional"} {
+if {$load in {functional bist}} {
     read_sdc constraints/xfb_func.sdc
     lassign $::env(IR_WINDOW) window_begin window_end
     read_vcd -scope xfb_tb/dut -begin_time $window_begin -end_time $window_end -nets $::env(IR_VCD)
@@ -82,13 +84,31 @@ if {$load eq "functional"} {
         set cell_source "cells from the workload dump $::env(IR_VCD), $window_begin to $window_end ps, $wires"
     }
 
-    # Each SRAM counts 4 mW when accessed every core cycle, scaled by its chip-enable duty.
+    # Each SRAM counts 4 mW when accessed every core cycle, scaled by its access rate: the
+    # rising edges of its gated clock per core cycle (transitions against the core clock's),
+    # which the chip enable's duty must match
+    set clock_density [lindex [get_property [get_ports core_clk] activity] 0]
     foreach sram $srams {
-        set enable [get_pins -of_objects [sta::db_inst_to_sta [$block findInst $sram]] -filter "name == ce_in"]
-        set activity [get_property $enable activity]
-        if {[lindex $activity 2] ne "vcd"} { error "ir-drop: the dump has no chip enable of $sram" }
-        puts [format "ir-drop: %s accessed in %.1f%% of the window" [plain $sram] [expr {100.0 * [lindex $activity 1]}]]
-        dict set sram_power [plain $sram] [expr {$sram_access_mw * 1e-3 * [lindex $activity 1]}]
+        set sta_inst [sta::db_inst_to_sta [$block findInst $sram]]
+        set enable [get_property [get_pins -of_objects $sta_inst -filter "name == ce_in"] activity]
+        set clock [get_property [get_pins -of_objects $sta_inst -filter "name == clk"] activity]
+        if {[lindex $enable 2] ne "vcd" || [lindex $clock 2] ne "vcd"} {
+            error "ir-drop: the dump has no chip enable or gated clock of $sram"
+        }
+        set edges [expr {[lindex $clock 0] / $clock_density}]
+        set duty [lindex $enable 1]
+        puts [format "ir-drop: %s clocked in %.1f%% of the window's cycles, chip enable high %.1f%%" \
+            [plain $sram] [expr {100.0 * $edges}] [expr {100.0 * $duty}]]
+        if {abs($edges - $duty) > 0.01} {
+            error "ir-drop: gated clock edges of $sram differ from its chip enable's duty"
+        }
+        dict set sram_power [plain $sram] [expr {$sram_access_mw * 1e-3 * $edges}]
+    }
+    if {$load eq "bist"} {
+        set tested [plain $::env(IR_BIST_MACRO)]
+        if {![dict exists $sram_power $tested]} { error "ir-drop: no SRAM $tested" }
+        dict set sram_power $tested [expr {$sram_access_mw * 1e-3}]
+        set cell_source "$cell_source, $tested accessed in every cycle"
     }
 } elseif {$load eq "shift"} {
     read_sdc constraints/xfb_shift.sdc
@@ -137,6 +157,7 @@ if {[llength $missing]} {
 set sram_total [expr {$load_scale * [tcl::mathop::+ 0.0 {*}[dict values $sram_power]]}]
 puts [format "ir-drop: %s load, %s, %d SRAMs %.2f mW, %.2f mW in all at %.2f times" \
     $load $cell_source [llength $srams] [expr {1e3 * $sram_total}] [expr {1e3 * $total}] $load_scale]
+write_rail_currents $load $total
 
 # M9 straps of each net
 foreach net {VDD VSS} {
@@ -234,6 +255,7 @@ foreach net {VDD VSS} {
                 [expr {1e3 * $drop}] $percent $where]
             if {$drop > [lindex $worst($net) 0]} {
                 set worst($net) [list $drop $percent $offset_x $offset_y $where]
+                keep_worst_solution $load $net
             }
         }
     }
@@ -244,7 +266,7 @@ foreach net {VDD VSS} {
     lassign $worst($net) drop percent offset_x offset_y where
     puts [format "ir-drop: %s %s worst %.2f mV (%.2f%% of %.2f V) at bump offset %d, %d um, at %s" \
         $load $net [expr {1e3 * $drop}] $percent $supply $offset_x $offset_y $where]
-    if {$percent > $limit_pct} {
+    if {$load ne "bist" && $percent > $limit_pct} {
         lappend faults [format "%s drop %.2f%% over %.1f%%" $net $percent $limit_pct]
     }
 }

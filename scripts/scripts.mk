@@ -101,7 +101,7 @@ scan-shift: $(CHECKS_DIR)/netlist/$(LAYOUT_STAGE).v $(CHECKS_DIR)/cells/$(LAYOUT
 	python3 scripts/scan_chains.py bench-table $< $(SCAN_DEFINITIONS) $(CHECKS_DIR)/scan/$(LAYOUT_STAGE).table \
 		> $(CHECKS_DIR)/scan/$(LAYOUT_STAGE).table.log
 	$(call simulation,scan-shift,SCAN-SHIFT,xfb_scan_tb,$(SCAN_FILES) $(call netlist_models,$(LAYOUT_STAGE)),\
-		$(SIM_NETLIST) +chain_table=$(abspath $(CHECKS_DIR)/scan/$(LAYOUT_STAGE).table))
+		$(SIM_NETLIST) +macro_idle_edges +chain_table=$(abspath $(CHECKS_DIR)/scan/$(LAYOUT_STAGE).table))
 
 # skew within each shift group at both corners, on the routed database; SKEW_SPEF may name
 # the parasitics with % for the corner, else they are extracted from the routed wires
@@ -129,7 +129,7 @@ BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"
 WORKLOAD_FILES = scripts/workload_probe.sv \
 	$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-ir-drop: ir-drop-functional ir-drop-shift
+ir-drop: ir-drop-functional ir-drop-shift ir-drop-bist
 
 $(IR_DIR)/$(IR_STAGE).window: $(CHECKS_DIR)/netlist/$(IR_STAGE).v $(CHECKS_DIR)/cells/$(IR_STAGE).v scripts/workload_probe.sv
 	@mkdir -p $(IR_DIR)
@@ -146,6 +146,22 @@ ir-drop-functional: $(IR_DIR)/$(IR_STAGE).window
 		python3 scripts/run_check.py $(CHECKS_DIR)/runs/ir-drop-functional.log IR-DROP 3600 -- \
 		$(PNR_RUN) scripts/ir_drop.tcl
 	@grep "^ir-drop: functional\|^fault" $(CHECKS_DIR)/runs/ir-drop-functional.log
+
+# BIST on one descriptor bank and on one primitive buffer, each accessed in every cycle on
+# top of the functional load: recorded figures, not judged
+IR_BIST_MACROS := bank:u_patch_tracker.g_bank[0].u_descriptor_bank.u_macro \
+	buffer:g_stream[0].u_primitive_buffer.u_buffer.u_macro
+
+.PHONY: ir-drop-bist
+ir-drop-bist: $(IR_DIR)/$(IR_STAGE).window
+	@for entry in $(IR_BIST_MACROS); do \
+		name=$${entry%%:*}; macro=$${entry#*:}; \
+		IR_DESIGN=$(FLOW_DIR)/$(IR_STAGE).odb IR_LOAD=bist IR_BIST_MACRO=$$macro IR_RESULTS=$(IR_DIR)/bist-$$name \
+			IR_VCD=$(IR_DIR)/$(IR_STAGE).vcd IR_WINDOW="$$(cat $<)" IR_POWER_TABLE=$(IR_POWER_TABLE) \
+			python3 scripts/run_check.py $(CHECKS_DIR)/runs/ir-drop-bist-$$name.log IR-DROP 3600 -- \
+			$(PNR_RUN) scripts/ir_drop.tcl || exit 1; \
+		grep "^ir-drop: bist\|^fault" $(CHECKS_DIR)/runs/ir-drop-bist-$$name.log; \
+	done
 
 ir-drop-shift: $(CHECKS_DIR)/netlist/$(IR_STAGE).v
 	@IR_DESIGN=$(FLOW_DIR)/$(IR_STAGE).odb IR_LOAD=shift IR_RESULTS=$(IR_DIR) \
@@ -171,7 +187,7 @@ check-faults-scripts:
 		$(SCAN_CASES)/short_chain.table > /dev/null
 	$(call simulation,case-scan-shift,SCAN-SHIFT,xfb_scan_tb,\
 		$(SCAN_FILES) $(SCAN_CASES)/xfb.v $(SCAN_CASES)/cells.v $(KIT_MODELS),\
-		$(SIM_NETLIST) +chain_table=$(abspath $(SCAN_CASES)/short_chain.table),--expect-fail)
+		$(SIM_NETLIST) +macro_idle_edges +chain_table=$(abspath $(SCAN_CASES)/short_chain.table),--expect-fail)
 	@python3 scripts/run_check.py --expect-fail $(CASES_DIR)/scan-chains.log SCAN-CHAINS 60 -- \
 		python3 scripts/scan_chains.py check $(SCAN_CASES)/crossed.v $(SCAN_CASES)/crossed
 	@SKEW_DESIGN=$(SCAN_CASES)/late_clock.v SKEW_SPEF=$(SCAN_CASES)/late_clock.spef SKEW_CORNER=slow \
