@@ -267,6 +267,17 @@ module xfb_patch_tracker
     buffer_position <= store_write_position;
   end
 
+  // assertions armed by the first reset
+  // the flag takes its zero from the initializer and not from a reset, so that a random
+  // start state cannot arm them before a reset has cleared the tracker
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the buffered record is written in the next cycle, when the refill reads the other bank
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     logic        bank_read;
@@ -308,15 +319,16 @@ module xfb_patch_tracker
     );
 
     // a refill never meets the buffered record's bank
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(bank_read & bank_buffer_write));
+    refill_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+      !(bank_read & bank_buffer_write));
   end
 
   // the queue holds at most one record per waiting vertex, so it never overflows
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  queue_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     7'(head_valid) + 7'(next_valid) + 7'(pending) + store_count <= queued_count);
 
   // a record leaves only at its own slot and is never passed by the read side
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  record_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     held_one |-> (7'(6'(front_record.slot - upcoming_slot)) < queued_count + 7'(vertex_close))
                  && (!pop || front_record.slot == upcoming_slot));
 
