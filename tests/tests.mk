@@ -65,3 +65,6 @@ check-faults-bench: $(BENCH_LAUNCHER)
 	@tests/bench_faults.sh $(BENCH_LAUNCHER) tests/cases/bench_faults.txt $(BENCH_BUILD)/faults
 
 check-faults: check-faults-bench
+
+# random starts on a Verilator build of the same sources
+include tests/random_start.mk
