@@ -39,3 +39,31 @@ sim-random-start: $(RANDOM_START_BINARY)
 	done; \
 	echo "random starts: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# tracker assertions on faulty copies
+# Each copy of rtl/xfb_patch_tracker.sv carries the fault of one assertion and must stop
+# the run with that assertion as its first error.
+TRACKER_FAULTS := refill_apart queue_bounded record_order
+TRACKER_FAULT_BUILD := $(BUILD)/tracker-faults
+TRACKER_FAULT_TEST := strips
+
+$(foreach fault,$(TRACKER_FAULTS),$(TRACKER_FAULT_BUILD)/$(fault)/xfb_patch_tracker.sv): $(TRACKER_FAULT_BUILD)/%/xfb_patch_tracker.sv: \
+	rtl/xfb_patch_tracker.sv tests/tracker_fault.py
+	@mkdir -p $(dir $@)
+	@python3 tests/tracker_fault.py $* $< $@
+
+$(foreach fault,$(TRACKER_FAULTS),$(TRACKER_FAULT_BUILD)/$(fault)/obj/xfb_tb): $(TRACKER_FAULT_BUILD)/%/obj/xfb_tb: \
+	$(TRACKER_FAULT_BUILD)/%/xfb_patch_tracker.sv $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_FILES) $(BENCH_CELLS) \
+	tests/random_start.mk
+	$(call verilator_bench,$(TRACKER_FAULT_BUILD)/$*,$(patsubst rtl/xfb_patch_tracker.sv,$<,$(BENCH_RTL)))
+
+.PHONY: check-faults-tracker $(addprefix check-faults-tracker-,$(TRACKER_FAULTS))
+check-faults-tracker: $(addprefix check-faults-tracker-,$(TRACKER_FAULTS))
+
+$(addprefix check-faults-tracker-,$(TRACKER_FAULTS)): check-faults-tracker-%: $(TRACKER_FAULT_BUILD)/%/obj/xfb_tb
+	@if tests/bench_run.sh $< $(TRACKER_FAULT_BUILD)/$*/run.log +verilator+seed+$(BENCH_SEED) \
+		+test=$(TRACKER_FAULT_TEST) +period_ns=$(BENCH_PERIOD_NS) > /dev/null; then \
+		echo "FAIL: the bench passed with the $* fault"; exit 1; fi
+	@first=$$(grep -m 1 '%Error' $(TRACKER_FAULT_BUILD)/$*/run.log); \
+	if [[ "$$first" == *"Assertion failed in "*".$*: "* ]]; then echo "caught: $*"; \
+	else echo "FAIL: the $* fault stopped on '$${first:-no error}'"; exit 1; fi

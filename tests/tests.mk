@@ -64,7 +64,7 @@ sim: $(BENCH_LAUNCHER)
 check-faults-bench: $(BENCH_LAUNCHER)
 	@tests/bench_faults.sh $(BENCH_LAUNCHER) tests/cases/bench_faults.txt $(BENCH_BUILD)/faults
 
-check-faults: check-faults-bench
+check-faults: check-faults-bench check-faults-tracker
 
-# random starts on a Verilator build of the same sources
+# random starts and the tracker assertions, on a Verilator build of the same sources
 include tests/random_start.mk
