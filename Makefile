@@ -11,6 +11,7 @@ THREADS ?= 8
 -include sim/sim.mk
 -include flow/flow.mk
 -include tests/tests.mk
+-include tests/gate_faults.mk
 -include models/models.mk
 -include scripts/scripts.mk
 -include flow/handoff.mk
