@@ -6,6 +6,8 @@ SHELL := /bin/bash
 TOP := xfb
 BUILD := build
 THREADS ?= 8
+# --record writes the run's figures to runs/signoff.csv, --release applies the release bars
+SIGNOFF_FLAGS ?=
 
 -include tools/tools.mk
 -include sim/sim.mk
@@ -33,20 +35,30 @@ test:
 
 ci: test ci-flow check-faults check-cases
 
-# the project's own checks on the final layout, each failing when it cannot run
-own-checks: final
+# the project's own checks on the final layout, each failing when it cannot run; make -k
+# runs them all
+.PHONY: check-vt check-floorplan-final cell-parts
+own-checks: check-vt check-floorplan-final cell-parts
+	$(MAKE) -k reset-x bist-netlist scan-chains scan-shift shift-skew ir-drop CHECK_STAGE=6_final
+
+check-vt: final
 	python3 scripts/count_vt.py $(BUILD)/flow/6_final.def
-	$(MAKE) reset-x bist-netlist scan-chains scan-shift shift-skew ir-drop CHECK_STAGE=6_final
+
+check-floorplan-final: final
+	python3 scripts/check_floorplan.py $(BUILD)/flow/1_floorplan.def $(BUILD)/flow/6_final.def $(BUILD)/flow/3_cts.scan
+
+cell-parts: final
+	python3 scripts/cell_parts.py $(SYNTH_DIR)/$(TOP).v $(BUILD)/flow/6_final.def
 
 signoff-run: final
-	signoff run signoff/$(TOP).toml -j $(THREADS) > $(BUILD)/signoff.log 2>&1; status=$$?; tail -60 $(BUILD)/signoff.log; exit $$status
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1; status=$$?; tail -60 $(BUILD)/signoff.log; exit $$status
 
 # the whole block from a clean checkout: layout, sign-off, then the own checks, which run
 # whatever the sign-off verdict
 signoff: final
 	$(MAKE) signoff-run; signoff_status=$$?; \
-	$(MAKE) own-checks > $(BUILD)/own-checks.log 2>&1; checks_status=$$?; \
-	grep -E "PASS|FAIL|^ir-drop: (functional|shift|bist) V|^group|^fault|SLVT" $(BUILD)/own-checks.log; \
+	$(MAKE) -k own-checks > $(BUILD)/own-checks.log 2>&1; checks_status=$$?; \
+	grep -E "PASS|FAIL|passed|failed|^ir-drop: (functional|shift|bist) V|^group|^fault|SLVT|^outline|placed standard" $(BUILD)/own-checks.log; \
 	echo "sign-off exit $$signoff_status, own checks exit $$checks_status"; \
 	test $$signoff_status -eq 0 && test $$checks_status -eq 0
 

@@ -97,6 +97,7 @@ check-cases: $(FLOW_DIR)/2_place.odb
 	! python3 scripts/check_floorplan.py tests/cases/floorplan_bad/placed.def tests/cases/floorplan_bad/placed.def \
 		tests/cases/floorplan_bad > $(BUILD)/check-cases/floorplan.log 2>&1
 	grep "is turned E" $(BUILD)/check-cases/floorplan.log
+	grep "die 244.510 x 152.820 um, frozen at" $(BUILD)/check-cases/floorplan.log
 	! python3 scripts/count_vt.py tests/cases/count_vt_slvt.def > $(BUILD)/check-cases/count_vt.log 2>&1
 	grep "SLVT 50.0%" $(BUILD)/check-cases/count_vt.log
 	! $(FLOW_ENV) FLOW_SDC=tests/cases/unmatched.sdc $(PNR_RUN) flow/check.tcl > $(BUILD)/check-cases/constraints.log 2>&1
