@@ -15,9 +15,11 @@ runs, named as the testbench names them), the project's own checks (make targets
 ``ir-drop``, and the floorplan check ``scripts/check_floorplan.py``), the flow's
 reports, the protocol models (``make model``, described in *Bunbury-XFB protocol
 models*) and the sign-off command. Where something is not covered yet, the cell says
-so. All twelve bench runs pass on the RTL. The rate of one stream reads 6.120 cycles
-per triangle against the goal of 6 (bench run ``single_stream``) and is listed as
-open.
+so. All twelve bench runs pass on the RTL, and the rate of one stream reads 6.000
+cycles per triangle against the goal of 6 (bench run ``single_stream``, since run 04).
+Rows CG-1 to CG-6 come from the review of the one change after RTL freeze, the SRAM
+clock gating (*Bunbury-XFB specification*, section Change after freeze). Figures of
+layout runs name the run, and the runs are listed in the table of runs.
 
 .. list-table::
    :header-rows: 1
@@ -153,9 +155,10 @@ open.
      - serious
      - The locked ``ir_drop_pct`` is 2.4 on the functional workload. The project's IR
        script judges both loads at 1.25 times against 3%.
-     - ``make ir-drop``: both loads at 1.25 times against 3% (run 05: 1.53% and
-       1.77%). The sign-off ``ir`` check at 2.4% on the workload still fails on VSS
-       (2.85% in run 06) and is listed as open.
+     - ``make ir-drop``: both loads at 1.25 times against 3% (run 07: functional
+       VDD 1.48%, VSS 1.55%; shift VDD 1.29%, VSS 1.54%). The
+       sign-off ``ir`` check at 2.4% on the workload failed on VSS up to run 06
+       (2.85%) and passes in run 07 (VDD 1.33%, VSS 1.20%).
    * - DR-14
      - The plan registered the commit decision and updated the pointers a cycle
        later, while the requirement fixes the compares, the reduction and the select,
@@ -166,8 +169,8 @@ open.
        cycle ahead.
      - bench run ``commit`` (back-to-back commits and rollbacks, a rollback while a
        drain reads), the pipeline model and the flow's commit path report
-       (``make timing-<stage>``); run record 02 gives the routed slack of the commit
-       path, +407 to +432 ps at the slow corner.
+       (``make timing-<stage>``): +264 to +540 ps at the slow corner over the four
+       streams after routing in run 07.
    * - DR-15
      - About 2,200 fakeram inputs need about 50 ps of hold at every corner, and shift
        hold adds more, so 5,000 buffers were too few (10,000 to 17,000 estimated).
@@ -175,17 +178,20 @@ open.
      - The estimate is raised to 10,000, the count at the first placement sets
        ``WRITE_COMBINE_ENTRIES``, and room for the buffers is left at the macro pin
        edges.
-     - the instance counts in the flow's stage reports. No run record exists yet,
-       and ``WRITE_COMBINE_ENTRIES`` is not yet fixed from them.
+     - the instance counts in the flow's stage reports and ``scripts/cell_parts.py``:
+       4,634 hold buffers of 51,929 placed standard cells in run 07.
+       ``WRITE_COMBINE_ENTRIES`` is fixed at 2, the fewest that keep the rate
+       (*Bunbury-XFB specification*, section Sizing).
    * - DR-16
      - The locked ceiling of 96,000 cells lets synthesis reach 144,000 cells, three
        times the planned size, before anything fails.
      - minor
      - None. The ceiling guards against runaway synthesis and is twice the plan
-       because synthesis settings alone move the count by half. The planned 48,000
-       placed instances are held by the project's own count.
-     - the placed instance count in the flow's stage reports. No run record or
-       README compares it with 48,000 yet.
+       because synthesis settings alone move the count by half. The placed count is
+       held by the project's own count.
+     - the sign-off ``size`` check (40,522 logic cells in run 07) and
+       ``scripts/cell_parts.py`` (51,929 placed standard cells in run 07, against the
+       plan's 48,000; the specification's section Sizing gives the parts).
    * - DR-17
      - The north pin count was given as 638. It is 261 vertex and 374 AXI signals,
        635 in all.
@@ -228,8 +234,8 @@ open.
      - The integration notes limit the skew between the scan clock ports to 20 ps in
        capture, and the capture constraints add it to the hold uncertainty between
        different scan clocks.
-     - the capture constraints and the flow's ``capture`` timing reports at both
-       corners. A whole sign-off run has not been made.
+     - the capture constraints, the flow's ``capture`` timing reports at both corners
+       and the sign-off ``slack`` check: capture hold +6.0 ps at FF in run 07.
    * - R2-3
      - A fabric reset while the core is taking a register write clears the held
        address, data and write flag, so the core writes a wrong value, or to a wrong
@@ -248,3 +254,63 @@ open.
      - The link finishes the vertex after ``ENABLE`` is cleared, and ``STATUS.IDLE``
        stays clear while a vertex is partly received (``STATUS.VERTEX_OPEN``).
      - bench run ``link_errors``: ``ENABLE`` cleared in the middle of a vertex
+   * - CG-1
+     - An ICGx1 driving a macro clock pin (25 fF and a short wire) at SS takes about 180
+       to 200 ps from CLK to GCLK with a rise slew of 300 to 385 ps, at or above the
+       library's 320 ps limit and beyond the 227 ps of clock slew that the macro views
+       are characterized for.
+     - serious
+     - The macro gate is the x4 cell (``xfb_clock_gate`` with ``MACRO_DRIVER``), placed
+       beside the macro's clock pin by the clock tree stage.
+     - the sign-off ``electrical`` and ``clocks`` checks, and the flow's report of each
+       gate (``make timing-5_route``): 64 to 71 ps at SS, 33 to 37 ps at FF, slew at
+       the macro pin 63 ps in run 07
+   * - CG-2
+     - To clock the macro a lead L ahead of its flops, the gate's clock must be L + d
+       ahead, so the enable loses L + d and the gate's setup against the old budget of
+       the chip enable. Setting the lead at the gate pin instead makes the macro edge
+       late at FF and leaves macro inputs short of their 50 ps hold.
+     - serious
+     - The lead is set at the macro pin, with the gate's clock early by L + d, and the
+       enable's slack is reported per macro.
+     - the flow's report of each gate: worst enable slack per macro over every mode
+       and corner +107 to +236 ps after routing in run 07 (+93 ps worst after the
+       clock tree); hold buffers 4,845 in
+       run 06 and 4,634 in run 07, and hold met in every mode (+6.0 ps worst)
+   * - CG-3
+     - An enable registered one cycle early from earlier state misses accesses that
+       start without warning, such as the first drain read of a primitive buffer,
+       which then returns the previous word.
+     - serious
+     - The enable is the chip enable itself, not an earlier copy, and an assertion in
+       the collar checks that a high chip enable always gets a gated edge.
+     - the collar assertion in every RTL bench run; ``make check-faults-gates`` shows it
+       failing on a copy of the collar whose enable is registered a cycle late
+   * - CG-4
+     - With gating, BIST on one macro opens its gate in every cycle, 4 mW into one
+       macro by the requirement's rule, which is that macro's heaviest local load.
+     - minor
+     - The project's IR script reports BIST on one descriptor bank and on one primitive
+       buffer, on top of the functional load, as figures.
+     - ``make ir-drop`` (``ir-drop-bist``): in run 07 at
+       1.25 times, descriptor bank 0 VDD 3.76% and VSS 4.76%, primitive buffer 0 VDD
+       1.48% and VSS 1.56%, not judged
+   * - CG-5
+     - Gated, the views' clock power falls below the requirement's 4 mW times the access
+       rate, so the views alone no longer cover the rule.
+     - minor
+     - The sign-off configuration adds the rule's figure per macro (``macro_mw``) to
+       the views' power, and the project's IR script uses the rule's figures at the
+       measured access rates.
+     - the sign-off ``power`` and ``ir`` checks (38.5 mW, 24.6 mW of it in the macros,
+       in run 07) and ``make ir-drop``
+   * - CG-6
+     - A gate enable or test enable tied high passes every functional run, because an
+       extra edge with the chip enable low changes nothing at the ports.
+     - minor
+     - The macro models count gated edges against accesses. The workload run requires
+       them equal for all ten macros and prints them, and every run fails with more than
+       16 edges without an access. The IR script takes each macro's access rate from its
+       gated clock edges.
+     - bench run ``workload`` (``make sim``); ``make check-faults-gates`` shows a stuck-on
+       enable failing; ``make ir-drop``

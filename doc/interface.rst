@@ -581,7 +581,7 @@ to limits, and the rate of one stream is a goal.
      - As the first figure, with one stream enabled, one-beat vertices and every
        response 16 cycles after its AW handshake.
      - 6.0 (goal)
-     - 6.120 (run ``single_stream``), open
+     - 6.000 (run ``single_stream``)
 
 The testbench prints them as ``FIGURE cycles_per_triangle``, ``FIGURE
 write_latency_cycles`` and ``FIGURE single_stream_cycles_per_triangle``. The rate of

@@ -8,8 +8,7 @@ whole triangles and writes every triangle to up to four transform-feedback strea
 in memory through one AXI4 write master. A triangle is written to every enabled
 stream or to none. The block is the single flat level ``xfb`` in ASAP7 at 1.0 GHz.
 It is hardened once and placed eight times on the chip, one copy per shader engine.
-It contains ten SRAM macros and is planned at about 48,000 placed instances (see
-`Sizing`_).
+It contains ten SRAM macros and about 52,000 placed standard cells (see `Sizing`_).
 
 Everything that is seen at the ports and registers, with the rules needed to verify
 it, is specified in *Bunbury-XFB interface*. The design behind it is described here.
@@ -454,10 +453,14 @@ at ``WRITE_COMBINE_ENTRIES`` = 2, was the following.
    * - core outline 251 x 157 um at 1.6:1
      - 39,407
 
-The floorplan script computes the outline from the synthesized cell and macro area.
-The die is the 1.6:1 rectangle, the core lies 1.08 um inside it on every side, and
-both are rounded to whole rows and sites. The positions below are in core
-coordinates and follow the estimate.
+The outline was derived once, at RTL freeze, from the synthesized cell and macro area
+by that rule: the die is the 1.6:1 rectangle, the core lies 1.08 um inside it on every
+side, and both are rounded to whole rows and sites. The floorplan script now holds the
+frozen numbers, so a later gate change or ECO moves neither the outline nor the pins
+and the grid. It reports the starting utilization that the netlist gives and stops when
+cells and macros fill more than 60% of the core, the most that the placement density
+of 0.62 leaves room for. The floorplan check holds the same outline. The positions
+below are in core coordinates.
 
 Stripes and band
 ----------------
@@ -566,6 +569,17 @@ timing. Within each group the skew in shift must stay within 80 ps, including th
 fabric tree against group 0's core tree. The scan clock ports sit beside their muxes,
 so the four scan clocks reach the trees with matched delay and capture stays aligned.
 
+Each SRAM macro is clocked through its own clock gate (``ICGx4``), which stands beside
+the macro's clock pin. The gate is enabled by the macro's chip enable after the BIST
+collar, so the macro sees an edge exactly in the cycles in which it takes a read or a
+write, and ``scan_en`` opens it in shift. The macro's inputs need 50 ps of hold at
+every corner, so the macro is clocked ahead of its unit's flops. The lead is defined at
+the macro pin: the gate's clock pin is taken from the tree net whose arrival, less the
+gate's delay (about 65 to 73 ps at SS), comes nearest to 90 ps ahead of the flops'
+mean arrival. The enable then has one period less the 3% uncertainty, the lead, the
+gate's delay and its setup. The x4 gate keeps the slew at the macro pin near 63 ps at
+SS, where an x1 gate would exceed the library's 320 ps limit.
+
 Implementation targets
 ----------------------
 
@@ -625,8 +639,10 @@ are set in the power grid script against the IR budget below.
 The block lands on the chip's array at an offset that is not known in advance. The IR
 script therefore sweeps the array's offset over one period of the rail pattern in a
 4 by 4 grid, 0, 25, 50 and 75 um in each direction, which covers both assignments of
-VDD and VSS to a bump site, and reports the worst case. Each bump feeds its net at the
-nearest point of an M9 strap of that net. Only bumps over the block feed it.
+VDD and VSS to a bump site, and reports the worst case. Each bump feeds every M9 strap
+of its net under a 20 um square pad, along the strap. Only bumps over the block feed
+it. The M5, M6 and M7 straps are five times denser over the two descriptor banks,
+whose supply pins sit on a 6 by 11 um outline.
 
 Budgets
 =======
@@ -713,8 +729,15 @@ times. Static drop scales with current, so holding the workload itself to 2.4% i
 same as 3% at 1.25 times. The shift load at 1.25 times is judged by the project's IR
 script against 3%. Each SRAM counts 4 mW when accessed every core cycle, scaled by its
 access rate in the workload, and 1 mW in shift, in place of whatever the macro's own
-view gives. The power of the functional load is measured by the sign-off power check,
-and the drop of both loads by ``make ir-drop``.
+view gives. The access rate is the number of rising edges of the macro's gated clock
+per core cycle in the workload's window of steady writing, and the script stops if it
+differs from the chip enable's duty. The sign-off power check adds the same rule per
+macro (``macro_mw``, at 50% for all eight large macros and 0.5% for the banks) to what
+the views charge for their gated clocks. BIST on one macro opens its gate in every
+cycle, the heaviest local load of that macro. It is reported by the IR script for one
+descriptor bank and one primitive buffer on top of the functional load, as a figure
+and not against the limit. The power of the functional load is measured by the
+sign-off power check, and the drop of all loads by ``make ir-drop``.
 
 Sizing
 ------
@@ -724,8 +747,37 @@ write-combining entries per stream, range 1 to 4, planned 2. It moves the area m
 than anything else: each step adds one entry to each of the four streams, about
 6,500 instances. It is fixed at 2 at RTL freeze: one entry makes two-beat bursts and
 keeps the W channel busy only 52% of the time, which misses the rate, and two entries
-are the fewest that keep it busy every cycle. With two entries the final layout holds
-about 51,000 placed standard cells, about 6% over the planned 48,000.
+are the fewest that keep it busy every cycle.
+
+The plan's estimate was about 48,000 placed instances. The frozen RTL with two entries
+gives 51,929 placed standard cells in run 07, and that count replaces the estimate. Its
+parts, from ``scripts/cell_parts.py`` on the final DEF, are listed below (taps, fill and
+decaps left out).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - part
+     - cells (run 07)
+   * - cells of the synthesized netlist, scan flops swapped in place
+     - 40,428
+   * - hold buffers
+     - 4,634
+   * - clock trees, clock port and fabric latency buffers
+     - 1,500
+   * - port buffers
+     - 719
+   * - fanout, slew and setup repair buffers
+     - 4,600
+   * - scan output gates and other cells
+     - 48
+   * - placed standard cells
+     - 51,929
+
+Synthesis reports 40,589 cells in run 07. Of these, 161 do not reach the layout under
+their own names (removed by repair or renamed), and the layout adds 11,501 cells, about
+28% of the synthesized count.
 
 RTL freeze
 ----------
@@ -762,7 +814,34 @@ reason from a report, a review finding or a failing test, named in its commit.
 
 The buffer row is the least certain. About 2,200 macro inputs need hold buffers, and
 shift hold within the groups adds more. The instance counts of synthesis and of every
-layout stage, which replace these estimates, are in the flow's stage reports.
+layout stage, which replace these estimates, are in the flow's stage reports, and the
+final count with its parts is given in `Sizing`_.
+
+Change after freeze: SRAM clock gating
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first whole sign-off runs failed static IR on VSS. The sign-off IR report of run 06
+gave 2.847% (19.9 mV) against 2.4% at the descriptor bank
+``u_patch_tracker.g_bank[0].u_descriptor_bank.u_macro``. The bank's timing view
+charges 1.345 pJ to its clock pin on every edge, whatever the chip enable does, while
+the workload accesses a bank in about 0.5% of its cycles. The current was that of an
+ungated macro clock in a 6 by 11 um macro, and three changes to the grid had taken the
+drop only from 8.5% to 2.85%.
+
+That report is the reason for the one RTL change after freeze. Every BIST collar, and
+so every SRAM wrapper, puts a clock gate between its unit's clock and the macro's
+clock pin (`Clock structure`_). The gate's enable is the chip enable after the collar,
+so functional and BIST accesses are clocked alike, and its test enable is ``scan_en``.
+The macro holds ``rd_out`` between accesses, which the functional reads and the
+collar's compare rely on already. ``scan_en`` reaches the wrappers through the patch
+tracker, the splitters and the primitive buffers. The ports, the registers and the
+cycle behaviour are unchanged.
+
+An assertion in the collar checks that a high chip enable always gets a gated edge,
+and the macro models count gated edges against accesses, so a gate enable that is
+late or stuck on fails the bench. In run 07 the workload's power fell from 59.1 to
+38.5 mW and the sign-off drop to 1.33% on VDD and 1.20% on VSS. The run record of run
+07 compares the two layouts.
 
 Protocol model
 ==============

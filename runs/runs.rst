@@ -80,3 +80,13 @@ area without taps and fill.
      - 0 router, 0 deck
      - 9,218
      - `06_third_signoff.rst`
+   * - 07
+     - ``fe09c57``
+     - whole sign-off from a clean checkout, PASS (27 passed)
+     - +58.3
+     - 0
+     - +6.0
+     - 1 in 1 gcell
+     - 0 router, 0 deck
+     - 9,202
+     - `07_gated_sram_clocks.rst`
