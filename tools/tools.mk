@@ -74,8 +74,14 @@ SIM_RUN = $(SIMULATOR) sim --threads 4 -f $(1) --top $(2) --seed $(3)
 SIM_ELAB = $(SIMULATOR) elab -f $(1) --top $(2)
 SIM_NETLIST := -nospecify
 SIM_TWO_STATE = --two-state=random:$(1) --two-state-module $(2)
+SIM_ALL_ONES = --two-state=1 --two-state-module $(1)
 # the RTL and bench sources set no time unit of their own
 SIM_TIMESCALE := --timescale 1ns/1ps
+
+# a log's first error report joined into one line (the assertion's scope is on its second
+# line), and the bash pattern of that line for a failed assertion with the given label
+SIM_FIRST_ERROR = grep -m 1 -A 1 '^ERROR: ' $(1) | paste -s -d ' '
+SIM_ASSERTION_FAILED = *"[ProcAssertFail]"*" Scope: "*".$(1)"
 
 # the four tools of the flow must be on the path
 .PHONY: tools-check
