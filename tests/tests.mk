@@ -20,31 +20,43 @@ BENCH_ARGS_bist_fault := +sram_fault=fakeram_32x46,fakeram7_64x256
 # the workload run also counts each macro's gated clock edges against its accesses
 BENCH_ARGS_workload := +macro_clock_counts
 
+# the bench command for file list $(1), seed $(2) and start options $(3)
+bench_command = $(call SIM_RUN,$(abspath $(1)),xfb_tb,$(2)) $(SIM_TIMESCALE) $(3)
+
 # The block starts from random register values drawn from the seed. Started from X
 # instead, every gated macro clock takes an X edge in each cycle before the synchronous
 # reset lands, and the workload run counts those as idle edges.
-BENCH_COMMAND = $(call SIM_RUN,$(abspath $(BENCH_LIST)),xfb_tb,$(BENCH_SEED)) $(SIM_TIMESCALE) \
-	$(call SIM_TWO_STATE,$(BENCH_SEED),xfb)
+BENCH_START = $(call SIM_TWO_STATE,$(BENCH_SEED),xfb)
+BENCH_COMMAND = $(call bench_command,$(BENCH_LIST),$(BENCH_SEED),$(BENCH_START))
 
 .PHONY: sim bench-build check-faults-bench $(addprefix sim-,$(BENCH_TESTS))
 
 bench-build: $(BENCH_LAUNCHER)
 
-# elaborated once, so that a source error stops make before the twelve runs
-$(BENCH_LIST): $(BENCH_SOURCES) tests/tests.mk tools/tools.mk
-	@mkdir -p $(BENCH_BUILD)
-	@echo "bench: elaborating $(BENCH_LIST)"
-	@printf '%s\n' $(abspath $(BENCH_SOURCES)) > $@.new
-	@$(call SIM_ELAB,$@.new,xfb_tb) $(SIM_TIMESCALE) > $(BENCH_BUILD)/build.log 2>&1 \
-		|| { tail -20 $(BENCH_BUILD)/build.log; rm -f $@.new; exit 1; }
+# $(call bench_list,SOURCES) elaborates SOURCES into the file list $@, so that a source
+# error stops make before any run
+define bench_list
+	@mkdir -p $(dir $@)
+	@echo "bench: elaborating $@"
+	@printf '%s\n' $(abspath $(1)) > $@.new
+	@$(call SIM_ELAB,$@.new,xfb_tb) $(SIM_TIMESCALE) > $(dir $@)build.log 2>&1 \
+		|| { tail -20 $(dir $@)build.log; rm -f $@.new; exit 1; }
 	@mv $@.new $@
+endef
 
 # The runs and the fault cases take a launcher that holds the whole command. It is
 # rewritten only when the command changes, for example with a new BENCH_SEED.
-$(BENCH_LAUNCHER): $(BENCH_LIST) FORCE
-	@printf '#!/usr/bin/env bash\nexec %s "$$@"\n' '$(strip $(BENCH_COMMAND))' > $@.new
+define bench_launcher
+	@printf '#!/usr/bin/env bash\nexec %s "$$@"\n' '$(strip $(1))' > $@.new
 	@chmod +x $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(BENCH_LIST): $(BENCH_SOURCES) tests/tests.mk tools/tools.mk
+	$(call bench_list,$(BENCH_SOURCES))
+
+$(BENCH_LAUNCHER): $(BENCH_LIST) FORCE
+	$(call bench_launcher,$(BENCH_COMMAND))
 
 # a run passes on exit 0 with BENCH PASS as its last line of its own
 $(addprefix sim-,$(BENCH_TESTS)): sim-%: $(BENCH_LAUNCHER)
@@ -66,5 +78,5 @@ check-faults-bench: $(BENCH_LAUNCHER)
 
 check-faults: check-faults-bench check-faults-tracker
 
-# random starts and the tracker assertions, on a Verilator build of the same sources
+# random starts and the tracker assertions
 include tests/random_start.mk
