@@ -2,12 +2,12 @@
 # Every bench run is repeated from random flop values (three seeds) and from all ones, so
 # that neither the design nor the bench judges anything before the resets have acted.
 RANDOM_START_BUILD := $(BUILD)/random-start
-RANDOM_START_SEEDS := 1 2 3
+RANDOM_START_SEEDS := 2 3 4
 RANDOM_STARTS := $(RANDOM_START_SEEDS) ones
 RANDOM_START_LAUNCHERS := $(foreach start,$(RANDOM_STARTS),$(RANDOM_START_BUILD)/$(start)/xfb_tb)
 RANDOM_START_RUNS := $(foreach test,$(BENCH_TESTS),$(foreach start,$(RANDOM_STARTS),$(test).$(start)))
 
-# the all-ones start takes the bench seed, a random start its own
+# the all-ones start takes the bench seed, a random start its own; make sim runs seed 1
 random_start_seed = $(if $(filter ones,$(1)),$(BENCH_SEED),$(1))
 random_start = $(if $(filter ones,$(1)),$(call SIM_ALL_ONES,xfb),$(call SIM_TWO_STATE,$(1),xfb))
 
