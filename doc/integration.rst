@@ -12,38 +12,48 @@ in *Bunbury-XFB specification*.
 Views
 =====
 
-The Makefile builds the hand-off views from the routed database (``make final``).
+``make handoff`` builds every view from the final database into ``build/handoff/``, after
+``make signoff`` (or ``make final`` and ``make ir-drop CHECK_STAGE=6_final``). Figures in
+these notes come from run 08, the release run, on the layout of the release commit.
 
 .. list-table::
    :header-rows: 1
    :widths: 25 75
 
-   * - view
+   * - file
      - contents
-   * - GDS
-     - the layout, M1 to M9
-   * - LEF
+   * - ``xfb.gds``
+     - the layout, M1 to M9, merged with the SRAM macros' pins and outlines from the kit,
+       which provides no other layout for them
+   * - ``xfb.lef``
      - the abstract: outline, pins (north on M5, west on M4), obstructions on M1 to
        M7 and the power straps on M8 and M9
-   * - Liberty
-     - one timing model per corner, SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C),
-       each written on its own and without a driving cell on the clock ports, so the
-       chip's clock drivers are counted once. The SRAM macros have typical views
-       only, so their arcs in the SS and FF models are estimates.
-   * - netlist
-     - the scan-inserted netlist, with the chain definitions (for each chain its
-       ``scan_in`` and ``scan_out`` bits, group, scan clock and length, and its flops
-       in order, which also give the shift group of every flop)
-   * - SPEF
+   * - ``xfb_slow.lib``, ``xfb_typical.lib``, ``xfb_fast.lib``
+     - one timing model per corner, SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C), each
+       written in a session of its own from the functional constraints without a
+       driving cell on the inputs, so the chip's drivers are counted once. The SRAM
+       macros have typical views only, so their arcs in the SS and FF models are
+       estimates, and the timing model leaves out exceptions given with ``-through``
+       or ``-to``.
+   * - ``xfb.v``
+     - the scan-inserted netlist, tap, fill and decap cells left out
+   * - ``scan_chains.csv``
+     - the chain and group definitions: for each chain its ``scan_in`` and ``scan_out``
+       bits, group, scan clock and length, and its flops in shift order
+   * - ``xfb.spef``
      - parasitics of the routed block, one extraction with the kit's rules
-   * - SDC
-     - one constraint set per mode (``func``, ``shift``, ``capture`` and ``bist``), as
-       committed in ``constraints/``
-   * - pin order
-     - ``floorplan/pin_order.csv``, one row per pin bit
-   * - IR results
-     - worst static drop per rail over the bump offsets, for the functional workload
-       and for the shift load, both at 1.25 times
+   * - ``xfb_func.sdc``, ``xfb_shift.sdc``, ``xfb_capture.sdc``, ``xfb_bist.sdc``
+     - the constraints of each mode as the final database resolves them, every value
+       written out. The committed sources in ``constraints/`` stay with the block.
+   * - ``pin_order.csv``, ``pins.csv``
+     - the pin order (``floorplan/pin_order.csv``), and each pin's layer and rectangle
+       as the LEF gives them
+   * - ``ir_drop.csv``, ``ir_map.png``
+     - worst static drop per rail over the bump offsets and the current per rail, for
+       the functional workload and the shift load at 1.25 times, and a drop map of the
+       worse load
+   * - ``MANIFEST``
+     - every file with its size
 
 Placement
 =========
@@ -56,6 +66,12 @@ carry its power straps only, and no chip signal crosses the block.
 The port timing in *Bunbury-XFB interface* assumes that every input is driven by a
 ``BUFx4_ASAP7_75t_R`` and every output sees 5 fF. A chip route that loads an output
 more, or drives an input more weakly, must be timed at the top.
+
+The input and output delays of each interface count from the clock as it arrives at
+the block's registers: each is given with ``-reference_pin`` on the clock pin of a
+register whose arrival is the mean of its clock's registers. The chip must therefore
+clock each partner's registers at that insertion delay, as listed below, and a copy
+whose partner is clocked earlier or later loses or gains the difference.
 
 Clocks
 ======
@@ -80,6 +96,47 @@ Clocks
        g x 1.25 ns in each period. In ``capture`` the four rise together, and their
        arrival at the block's ports must lie within 20 ps of each other.
 
+Insertion delay from each clock port to the block's registers, the mean over the
+registers, after the clock trees, from the sign-off timing run of run 08:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 20
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk`` (``func``, ``bist``)
+     - 331.9 ps
+     - 247.3 ps
+     - 199.6 ps
+   * - ``fabric_clk`` (``func``, ``bist``)
+     - 297.1 ps
+     - 218.3 ps
+     - 172.2 ps
+   * - ``scan_clk0`` (``shift``, ``capture``)
+     - 285.0 ps
+     - 209.6 ps
+     - 166.3 ps
+   * - ``scan_clk1``
+     - 288.0 ps
+     - 212.5 ps
+     - 169.7 ps
+   * - ``scan_clk2``
+     - 303.6 ps
+     - 229.5 ps
+     - 187.2 ps
+   * - ``scan_clk3``
+     - 311.7 ps
+     - 235.8 ps
+     - 192.4 ps
+
+All eight copies share these figures, so the chip balances its eight ``core_clk`` and
+``fabric_clk`` branches to the same arrival at the pins. Each SRAM macro is clocked 35
+to 79 ps ahead of its unit's registers at SS through its own clock gate, inside these
+figures.
+
 The four scan clock pins stand beside the block's clock muxes on the west edge. They
 are separate chip routes, so they must be routed as matched nets from one source to
 meet the 20 ps limit. The capture constraints add the 20 ps to the 8 ps hold
@@ -89,10 +146,14 @@ closed with it.
 Resets
 ======
 
-``core_rst_n`` and ``fabric_rst_n`` are active low and asynchronous at the pins. Their
-minimum lengths, the behaviour of each alone and the first transfer after each are
-specified in *Bunbury-XFB interface*, section Resets. Both clocks must run while
-either reset is low.
+``core_rst_n`` and ``fabric_rst_n`` are active low and asynchronous at the pins. Both
+clocks must run while either reset is low. ``core_rst_n`` must stay low for at least
+32 ``core_clk`` cycles and ``fabric_rst_n`` for at least 16 ``fabric_clk`` cycles
+(32 ns each). Either may be asserted alone, and both together act as each would
+alone, so the chip needs no order between them. Each is synchronized in its own domain and releases after the
+second rising edge of its clock at which the pin is high, so the block takes its first
+transfer on a port at the third edge. The behaviour of each reset alone, and the first
+transfer after each, are specified in *Bunbury-XFB interface*, section Resets.
 
 The vertex link's partner (the domain-shader output) and the AXI partner (this copy's
 crossbar port) must be reset with ``core_rst_n``: in reset whenever it is low, and
@@ -166,7 +227,8 @@ The block has no scan-input decoder, so the tester drives ``scan_in`` directly.
 Memory BIST
 -----------
 
-The BIST tests all ten SRAM macros in functional mode, at the core clock:
+The BIST tests all ten SRAM macros in functional mode, at the core clock, one macro at a
+time:
 
 1. Bring the block to idle (``CTRL.ENABLE`` 0 and ``STATUS.IDLE`` 1), or hold it in
    core reset.
@@ -178,8 +240,14 @@ The BIST tests all ten SRAM macros in functional mode, at the core clock:
 5. Lower ``bist_start``, then ``bist_mode``. Functional operation resumes without a
    reset.
 
-A BIST run loads the grid less than the functional workload, because it accesses one
-macro at a time.
+``STATUS`` and the pins report pass or fail per macro in ``bist_fail_map`` (bits 0 to 3
+the vertex caches, 4 to 7 the primitive buffers, 8 and 9 the descriptor banks). Memory
+BIST and a shift through every chain pass in simulation on the release netlist (``make
+bist-netlist``, with and without injected faults, and ``make scan-shift``, run 08).
+
+Each macro's clock is gated and runs only in the cycles in which it is accessed, so
+BIST, which accesses the macro under test in every cycle, is that macro's heaviest load.
+The project's IR check reports it as a figure (below).
 
 Power
 =====
@@ -190,26 +258,44 @@ landing at any offset. Its IR results are the worst over a 4 by 4 sweep of that
 offset. Each bump lands on a pad at least 20 um square, which must connect to every M9
 strap of the bump's net beneath it and to no strap of the other net (the strap pitch
 is given in *Bunbury-XFB specification*, section Power grid). The IR results assume
-exactly that pad, fed along each of those straps under it.
+exactly that pad, fed along each of those straps under it. M8 and M9 carry the
+block's power straps only (1.6 um wide at a 12.8 um pitch per net), and the chip
+reaches the block through M9 alone.
 
-The block's own static drop is held to 3% of the supply per rail at 1.25 times the
-heavier of its functional and shift loads, counted from its bumps. The drop in the
-package and bumps above them adds to it, so the chip's budget must leave the block
+The 3% per rail is the block's own share of the chip's drop budget, counted from its
+bumps down at 1.25 times the heavier of its functional and shift loads. The drop in
+the package and bumps above them adds to it, so the chip's budget must leave the block
 its 3%.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 46 27 27
 
-   * - load
-     - figure
-   * - functional long-strip workload, TT
-     - set by the sign-off power run
-   * - shift load, TT
-     - set by the project's IR script
-   * - worst drop per rail, both loads at 1.25 times
-     - set by the project's IR script
-   * - memory BIST
-     - below the functional workload, not measured separately
+   * - load, run 08
+     - current per rail
+     - worst drop, VDD / VSS
+   * - functional long-strip workload at TT (sign-off), 1.0 times
+     - 38.5 mW, 55 mA
+     - 1.33% / 1.20% (limit 2.4%)
+   * - functional workload, 1.25 times (project's check)
+     - 43.9 mA
+     - 1.48% / 1.55% (limit 3%)
+   * - shift load, 1.25 times (project's check)
+     - 36.3 mA
+     - 1.29% / 1.54% (limit 3%)
+   * - BIST on descriptor bank 0 over the functional load, 1.25 times
+     - figure only
+     - 3.76% / 4.76%
+   * - BIST on primitive buffer 0 over the functional load, 1.25 times
+     - figure only
+     - 1.48% / 1.56%
 
-The estimates behind the grid are in *Bunbury-XFB specification*, section IR drop.
+The SRAMs count as the requirement's 4 mW at an access in every cycle, scaled by the
+access rate: 50% for the primitive buffers, 16.5% for the vertex caches and 0.3% to
+0.4% for the descriptor banks in the functional workload, 1 mW each in shift, and 4
+mW for the macro under BIST. The sign-off power check adds 2.0 mW per large macro and
+0.02 mW per bank to what the macros' views charge for their gated clocks. The BIST
+figures keep the whole functional load around the macro under test, which a BIST run
+does not have, so they bound it from above. The project's check gives its own current
+per rail in ``ir_drop.csv``, counted from its own sum of cell and SRAM power, which is
+why it differs from the sign-off power run's total.

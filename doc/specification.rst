@@ -574,7 +574,7 @@ the macro's clock pin. The gate is enabled by the macro's chip enable after the 
 collar, so the macro sees an edge exactly in the cycles in which it takes a read or a
 write, and ``scan_en`` opens it in shift. The macro's inputs need 50 ps of hold at
 every corner, so the macro is clocked ahead of its unit's flops. The lead is defined at
-the macro pin: the gate's clock pin is taken from the tree net whose arrival, less the
+the macro pin: the gate's clock pin is taken from the tree net whose arrival, plus the
 gate's delay (about 65 to 73 ps at SS), comes nearest to 90 ps ahead of the flops'
 mean arrival. The enable then has one period less the 3% uncertainty, the lead, the
 gate's delay and its setup. The x4 gate keeps the slew at the macro pin near 63 ps at

@@ -90,3 +90,13 @@ area without taps and fill.
      - 0 router, 0 deck
      - 9,202
      - `07_gated_sram_clocks.rst`
+   * - 08
+     - ``904555b``
+     - release 1.0 from a clean checkout, PASS (29 passed, release bars)
+     - +58.3
+     - 0
+     - +6.0
+     - 1 in 1 gcell
+     - 0 router, 0 deck
+     - 9,202
+     - `08_release_1_0.rst`
