@@ -202,8 +202,8 @@ Scan
 ----
 
 There are 16 chains, four per shift group. Chain c runs from ``scan_in[c]`` to
-``scan_out[c]`` on ``scan_clk<c/4>`` (rounded down), and the chain definitions give
-its length. Its inversion follows from the netlist (*Bunbury-XFB interface*, section
+``scan_out[c]`` on ``scan_clk<c/4>`` (rounded down), and the chain definitions
+(``scan_chains.csv``) give its length, 978 to 1,023 flops in run 08. Its inversion follows from the netlist (*Bunbury-XFB interface*, section
 Scan). A pattern is shifted at 200 MHz with the four clocks staggered, for as many
 cycles as the longest chain.
 

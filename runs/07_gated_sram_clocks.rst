@@ -109,8 +109,10 @@ The macro gates
 
 From ``make timing-5_route`` on the routed database: the enable's worst setup slack over
 every mode and corner, the gate's delay in ``func`` at both corners, and the worst slew
-at the macro's clock pin. After the clock tree (``make timing-3_repair``) the worst
-enable slack was +92.7 ps, at the same macro.
+at the macro's clock pin. At placement, with ideal clocks (``make timing-2_place``,
+read on the release clone of run 08, whose layout is the same), the enables had +278.7
+to +510.3 ps. After the clock tree (``make timing-3_repair``) the worst was +92.7 ps, at
+the vertex cache of stream 3, which loses the macro's lead and the gate's delay there.
 
 .. list-table::
    :header-rows: 1
