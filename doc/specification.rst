@@ -578,7 +578,8 @@ the macro pin: the gate's clock pin is taken from the tree net whose arrival, pl
 gate's delay (about 65 to 73 ps at SS), comes nearest to 90 ps ahead of the flops'
 mean arrival. The enable then has one period less the 3% uncertainty, the lead, the
 gate's delay and its setup. The x4 gate keeps the slew at the macro pin near 63 ps at
-SS, where an x1 gate would exceed the library's 320 ps limit.
+SS, where an x1 gate was estimated at 300 to 385 ps, at or above the library's 320 ps
+limit.
 
 Implementation targets
 ----------------------
