@@ -198,7 +198,7 @@ on the netlist of this run with the limit lowered to 50% in a scratch copy of th
 settings (not committed)::
 
   outline: cells 7047 um2, macros 12585 um2, core 241.488 x 150.120 um, die 243.648 x 152.280 um, starting utilization 54.2%
-  Error: floorplan.tcl, 35 floorplan: cells and macros fill 54.2% of the frozen core, more than 50%
+  floorplan: cells and macros fill 54.2% of the frozen core, more than 50%
 
 What was not judged
 -------------------
