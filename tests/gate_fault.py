@@ -18,6 +18,11 @@ FAULTS = {
         GATE_ENABLE,
         "    .enable      (1'b1),\n",
     ),
+    # the gate passes no edge outside shift
+    "enable_stuck_off": (
+        GATE_ENABLE,
+        "    .enable      (1'b0),\n",
+    ),
 }
 LATE_REGISTER = """  logic late_chip_enable;
 

@@ -1,13 +1,15 @@
 # macro clock gates on faulty copies of the BIST collar
-# A late enable must stop the run with the collar's assertion as its first error, and an
-# enable stuck on with the macro models' count of edges without an access. Every copy has
+# A late enable or one stuck off must stop the run with the collar's assertion as its first
+# error, and an enable stuck on with the macro models' count of edges without an access. Every copy has
 # a file list of its own, with the copy in place of the original.
 GATE_FAULT_BUILD := $(BUILD)/gate-faults
 GATE_FAULT_TEST_late_enable := latency
 GATE_FAULT_TEST_enable_stuck_on := workload
+GATE_FAULT_TEST_enable_stuck_off := latency
 GATE_FAULT_MESSAGE_late_enable := chip enable high without a gated macro clock edge
 GATE_FAULT_MESSAGE_enable_stuck_on := gated clock edges without an access
-GATE_FAULTS := late_enable enable_stuck_on
+GATE_FAULT_MESSAGE_enable_stuck_off := chip enable high without a gated macro clock edge
+GATE_FAULTS := late_enable enable_stuck_on enable_stuck_off
 
 $(foreach fault,$(GATE_FAULTS),$(GATE_FAULT_BUILD)/$(fault)/xfb_mbist_collar.sv): $(GATE_FAULT_BUILD)/%/xfb_mbist_collar.sv: \
 	rtl/xfb_mbist_collar.sv tests/gate_fault.py
