@@ -313,4 +313,5 @@ layout runs name the run, and the runs are listed in the table of runs.
        16 edges without an access. The IR script takes each macro's access rate from its
        gated clock edges.
      - bench run ``workload`` (``make sim``); ``make check-faults-gates`` shows a stuck-on
-       enable failing; ``make ir-drop``
+       enable failing on the count and a stuck-off enable on the collar's assertion;
+       ``make ir-drop``
