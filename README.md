@@ -25,7 +25,7 @@ layout), `make handoff`, then `signoff run signoff/xfb.toml --release`. Both sig
 runs ended in SIGNOFF PASS, every own check passed, and all figures below come from
 that run, run 08 (*run record 08*). Run 07, the first clean-checkout run after the SRAM
 clock gating, gave the same layout and figures. Commits after `904555b` change only
-the simulator's variables in `tools/`, the test make files and the documents.
+the simulator's variables in `tools/`, the test scripts and make files, and the documents.
 
 | target | limit | measured, run 08 | where |
 |---|---|---|---|
