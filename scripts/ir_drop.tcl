@@ -1,8 +1,8 @@
 # usage: IR_DESIGN=ODB IR_LOAD=functional|shift|bist IR_RESULTS=FOLDER [IR_VCD=DUMP IR_WINDOW="BEGIN END"]
 #        [IR_POWER_TABLE=instances.tsv] [IR_BIST_MACRO=INSTANCE] $(PNR_RUN) scripts/ir_drop.tcl
 # The functional load needs the workload's dump for the SRAMs' access rates, and for the
-# cells' activity unless the sign-off power run's table is given. The bist load is the
-# functional one with IR_BIST_MACRO accessed in every cycle; it is reported, not judged.
+# cells' activity unless the sign-off power run's table is given. The bist load takes both
+# from a memory BIST run's dump over the march of IR_BIST_MACRO, the macro under test.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set load $::env(IR_LOAD)
 set results $::env(IR_RESULTS)
@@ -60,11 +60,17 @@ proc load_parasitics {} {
 set power [dict create]
 set sram_power [dict create]
 if {$load in {functional bist}} {
-    read_sdc constraints/xfb_func.sdc
+    if {$load eq "functional"} {
+        read_sdc constraints/xfb_func.sdc
+        set scope xfb_tb/dut
+    } else {
+        read_sdc constraints/xfb_bist.sdc
+        set scope xfb_bist_tb/dut
+    }
     lassign $::env(IR_WINDOW) window_begin window_end
-    read_vcd -scope xfb_tb/dut -begin_time $window_begin -end_time $window_end -nets $::env(IR_VCD)
+    read_vcd -scope $scope -begin_time $window_begin -end_time $window_end -nets $::env(IR_VCD)
 
-    if {[info exists ::env(IR_POWER_TABLE)] && $::env(IR_POWER_TABLE) ne ""} {
+    if {$load eq "functional" && [info exists ::env(IR_POWER_TABLE)] && $::env(IR_POWER_TABLE) ne ""} {
         set table [open $::env(IR_POWER_TABLE)]
         set header [gets $table]
         if {$header ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"} {
@@ -81,7 +87,7 @@ if {$load in {functional bist}} {
         set cell_source "cells from $::env(IR_POWER_TABLE)"
     } else {
         set wires [load_parasitics]
-        set cell_source "cells from the workload dump $::env(IR_VCD), $window_begin to $window_end ps, $wires"
+        set cell_source "cells from the dump $::env(IR_VCD), $window_begin to $window_end ps, $wires"
     }
 
     # Each SRAM counts 4 mW when accessed every core cycle, scaled by its access rate: the
@@ -104,11 +110,16 @@ if {$load in {functional bist}} {
         }
         dict set sram_power [plain $sram] [expr {$sram_access_mw * 1e-3 * $edges}]
     }
+    # the window must be the march of the macro under test, which is accessed in about
+    # every cycle of it
     if {$load eq "bist"} {
         set tested [plain $::env(IR_BIST_MACRO)]
         if {![dict exists $sram_power $tested]} { error "ir-drop: no SRAM $tested" }
-        dict set sram_power $tested [expr {$sram_access_mw * 1e-3}]
-        set cell_source "$cell_source, $tested accessed in every cycle"
+        set rate [expr {[dict get $sram_power $tested] / ($sram_access_mw * 1e-3)}]
+        if {$rate < 0.95} {
+            error [format "ir-drop: %s is clocked in only %.1f%% of the window's cycles" $tested [expr {100.0 * $rate}]]
+        }
+        set cell_source "$cell_source, $tested under test"
     }
 } elseif {$load eq "shift"} {
     read_sdc constraints/xfb_shift.sdc
@@ -125,7 +136,7 @@ if {$load in {functional bist}} {
         dict set sram_power [plain $sram] [expr {$sram_shift_mw * 1e-3}]
     }
 } else {
-    error "ir-drop: IR_LOAD is functional or shift, not $load"
+    error "ir-drop: IR_LOAD is functional, shift or bist, not $load"
 }
 
 # cells from the timer unless the table gave them, SRAMs as above, all times the margin
@@ -264,13 +275,27 @@ foreach net {VDD VSS} {
         continue
     }
     lassign $worst($net) drop percent offset_x offset_y where
-    puts [format "ir-drop: %s %s worst %.2f mV (%.2f%% of %.2f V) at bump offset %d, %d um, at %s" \
-        $load $net [expr {1e3 * $drop}] $percent $supply $offset_x $offset_y $where]
-    if {$load ne "bist" && $percent > $limit_pct} {
+    puts [format "ir-drop: %s %s worst %.2f mV (%.2f%% of %.2f V) at bump offset %d, %d um, at %s%s" \
+        $load $net [expr {1e3 * $drop}] $percent $supply $offset_x $offset_y $where \
+        [expr {$load eq "bist" ? ", under test $tested" : ""}]]
+    if {$percent > $limit_pct} {
         lappend faults [format "%s drop %.2f%% over %.1f%%" $net $percent $limit_pct]
     }
 }
 close $sweep
+
+# IR_DIAGNOSE: each net solved again at its worst offset, with every wire piece's current
+# and the grid written as a network, for scripts/ir_path.py
+if {[info exists ::env(IR_DIAGNOSE)] && $::env(IR_DIAGNOSE) ne ""} {
+    foreach net {VDD VSS} {
+        if {[lindex $worst($net) 0] < 0} continue
+        lassign $worst($net) drop percent offset_x offset_y where
+        set sources $results/$load.$net.$offset_x.$offset_y.vsrc
+        analyze_power_grid -net $net -vsrc $sources -voltage_file $results/$load.$net.diagnosed_voltage.csv \
+            -enable_em -em_outfile $results/$load.$net.em.csv
+        write_pg_spice -net $net -vsrc $sources $results/$load.$net.sp
+    }
+}
 
 foreach fault $faults {
     puts "fault: $fault"

@@ -147,21 +147,69 @@ ir-drop-functional: $(IR_DIR)/$(IR_STAGE).window
 		$(PNR_RUN) scripts/ir_drop.tcl
 	@grep "^ir-drop: functional\|^fault" $(CHECKS_DIR)/runs/ir-drop-functional.log
 
-# BIST on one descriptor bank and on one primitive buffer, each accessed in every cycle on
-# top of the functional load: recorded figures, not judged
-IR_BIST_MACROS := bank:u_patch_tracker.g_bank[0].u_descriptor_bank.u_macro \
-	buffer:g_stream[0].u_primitive_buffer.u_buffer.u_macro
+# Memory BIST on the stage netlist gives the activity dump and each macro's march. Every
+# macro in turn is the macro under test, with the cells' activity and every macro's gated
+# clock edges in its own march, judged against the same limit.
+IR_BIST_MACROS := \
+	bank0:u_patch_tracker.g_bank[0].u_descriptor_bank.u_macro \
+	bank1:u_patch_tracker.g_bank[1].u_descriptor_bank.u_macro \
+	$(foreach stream,0 1 2 3,buffer$(stream):g_stream[$(stream)].u_primitive_buffer.u_buffer.u_macro \
+		cache$(stream):g_stream[$(stream)].u_splitter.u_vertex_cache.u_macro)
+IR_BIST_JOBS ?= 3
 
-.PHONY: ir-drop-bist
-ir-drop-bist: $(IR_DIR)/$(IR_STAGE).window
-	@for entry in $(IR_BIST_MACROS); do \
-		name=$${entry%%:*}; macro=$${entry#*:}; \
-		IR_DESIGN=$(FLOW_DIR)/$(IR_STAGE).odb IR_LOAD=bist IR_BIST_MACRO=$$macro IR_RESULTS=$(IR_DIR)/bist-$$name \
-			IR_VCD=$(IR_DIR)/$(IR_STAGE).vcd IR_WINDOW="$$(cat $<)" IR_POWER_TABLE=$(IR_POWER_TABLE) \
-			python3 scripts/run_check.py $(CHECKS_DIR)/runs/ir-drop-bist-$$name.log IR-DROP 3600 -- \
-			$(PNR_RUN) scripts/ir_drop.tcl || exit 1; \
-		grep "^ir-drop: bist\|^fault" $(CHECKS_DIR)/runs/ir-drop-bist-$$name.log; \
-	done
+$(IR_DIR)/$(IR_STAGE).marches: $(CHECKS_DIR)/netlist/$(IR_STAGE).v $(CHECKS_DIR)/cells/$(IR_STAGE).v \
+		scripts/bist_probe.sv $(BIST_FILES)
+	@mkdir -p $(IR_DIR)
+	$(call simulation,ir-bist,BIST,xfb_bist_tb,scripts/bist_probe.sv $(BIST_FILES) $(call netlist_models,$(IR_STAGE)),\
+		$(SIM_NETLIST) +macro_clock_counts +activity_vcd=$(abspath $(IR_DIR)/$(IR_STAGE).bist.vcd))
+	@sed -n 's/^MACRO-WINDOW xfb_bist_tb\.dut\.\\\?\(.*[^ ]\) *\.u_window \([0-9]*\) \([0-9]*\) ps.*/\1 \2 \3/p' \
+		$(CHECKS_DIR)/runs/ir-bist.log > $@.new
+	@test $$(wc -l < $@.new) -eq $(words $(IR_BIST_MACROS)) || \
+		{ echo "ir-drop: the BIST run gave $$(wc -l < $@.new) marches for $(words $(IR_BIST_MACROS)) macros"; \
+		grep MACRO-WINDOW $(CHECKS_DIR)/runs/ir-bist.log; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+.PHONY: ir-drop-bist $(foreach entry,$(IR_BIST_MACROS),ir-drop-bist-$(firstword $(subst :, ,$(entry))))
+ir-drop-bist: $(IR_DIR)/$(IR_STAGE).marches
+	@status=0; $(MAKE) --no-print-directory -k -j $(IR_BIST_JOBS) \
+		$(foreach entry,$(IR_BIST_MACROS),ir-drop-bist-$(firstword $(subst :, ,$(entry)))) || status=$$?; \
+	grep -h "^ir-drop: bist V\|^fault" $(foreach entry,$(IR_BIST_MACROS),\
+		$(CHECKS_DIR)/runs/ir-drop-bist-$(firstword $(subst :, ,$(entry))).log); exit $$status
+
+$(foreach entry,$(IR_BIST_MACROS),ir-drop-bist-$(firstword $(subst :, ,$(entry)))): ir-drop-bist-%:
+	@macro=$(lastword $(subst :, ,$(filter $*:%,$(IR_BIST_MACROS)))); \
+	window=$$(awk -v macro="$$macro" '$$1 == macro { print $$2, $$3 }' $(IR_DIR)/$(IR_STAGE).marches); \
+	test -n "$$window" || { echo "ir-drop: no march of $$macro in $(IR_DIR)/$(IR_STAGE).marches"; exit 1; }; \
+	IR_DESIGN=$(FLOW_DIR)/$(IR_STAGE).odb IR_LOAD=bist IR_BIST_MACRO=$$macro IR_RESULTS=$(IR_DIR)/bist-$* \
+		IR_VCD=$(IR_DIR)/$(IR_STAGE).bist.vcd IR_WINDOW="$$window" \
+		python3 scripts/run_check.py $(CHECKS_DIR)/runs/ir-drop-bist-$*.log IR-DROP 3600 -- \
+		$(PNR_RUN) scripts/ir_drop.tcl
+
+# Where the drop of one macro under test accrues: its BIST case again, with each net's grid
+# written as a network at its worst offset, solved by ngspice and read layer by layer over
+# the macro. A diagnosis, not a check: the drop may be over the limit.
+IR_DIAGNOSE_MACRO ?= bank0
+IR_DIAGNOSE_DIR = $(IR_DIR)/diagnose-$(IR_DIAGNOSE_MACRO)
+
+.PHONY: ir-diagnose
+ir-diagnose: $(IR_DIR)/$(IR_STAGE).marches
+	@macro=$(lastword $(subst :, ,$(filter $(IR_DIAGNOSE_MACRO):%,$(IR_BIST_MACROS)))); \
+	window=$$(awk -v macro="$$macro" '$$1 == macro { print $$2, $$3 }' $<); \
+	test -n "$$window" || { echo "ir-diagnose: no march of $$macro in $<"; exit 1; }; \
+	rm -rf $(IR_DIAGNOSE_DIR); mkdir -p $(IR_DIAGNOSE_DIR); \
+	IR_DESIGN=$(FLOW_DIR)/$(IR_STAGE).odb IR_LOAD=bist IR_BIST_MACRO=$$macro IR_RESULTS=$(IR_DIAGNOSE_DIR) \
+		IR_VCD=$(IR_DIR)/$(IR_STAGE).bist.vcd IR_WINDOW="$$window" IR_DIAGNOSE=1 \
+		$(PNR_RUN) scripts/ir_drop.tcl > $(IR_DIAGNOSE_DIR)/ir_drop.log 2>&1; \
+	grep "^ir-drop: bist V" $(IR_DIAGNOSE_DIR)/ir_drop.log; \
+	jobs=""; for net in VDD VSS; do \
+		test -s $(IR_DIAGNOSE_DIR)/bist.$$net.sp || { echo "ir-diagnose: no network of $$net"; exit 1; }; \
+		sed '/^\.SAVE/d' $(IR_DIAGNOSE_DIR)/bist.$$net.sp > $(IR_DIAGNOSE_DIR)/$$net.op.sp; \
+		( ngspice -b $(IR_DIAGNOSE_DIR)/$$net.op.sp > $(IR_DIAGNOSE_DIR)/$$net.op.out 2>&1 && \
+		  python3 scripts/ir_path.py $(IR_DIAGNOSE_DIR)/bist.$$net.sp $(IR_DIAGNOSE_DIR)/$$net.op.out "$$macro" \
+			--net $$net > $(IR_DIAGNOSE_DIR)/$$net.path.rpt ) & jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do wait $$job || { echo "ir-diagnose: the solution or its reading failed"; exit 1; }; done; \
+	cat $(IR_DIAGNOSE_DIR)/VDD.path.rpt $(IR_DIAGNOSE_DIR)/VSS.path.rpt
 
 ir-drop-shift: $(CHECKS_DIR)/netlist/$(IR_STAGE).v
 	@IR_DESIGN=$(FLOW_DIR)/$(IR_STAGE).odb IR_LOAD=shift IR_RESULTS=$(IR_DIR) \
