@@ -100,3 +100,13 @@ area without taps and fill.
      - 0 router, 0 deck
      - 9,202
      - `08_release_1_0.rst`
+   * - 09
+     - ``ef0011b``
+     - BIST drop measured on the release 1.0 database, FAIL at both banks (VSS 4.59%)
+     - see 08
+     - see 08
+     - see 08
+     - see 08
+     - see 08
+     - see 08
+     - `09_bist_drop_diagnosis.rst`
