@@ -17,6 +17,7 @@ SIGNOFF_FLAGS ?=
 -include models/models.mk
 -include scripts/scripts.mk
 -include flow/handoff.mk
+-include eco/eco.mk
 
 .PHONY: help test ci signoff signoff-run own-checks picture clean
 
@@ -26,8 +27,10 @@ help:
 	@echo "make synth     synthesis"
 	@echo "make place     through global placement"
 	@echo "make final     through routing, fill, GDS and hand-off views"
-	@echo "make handoff   every hand-off view of the final database in one folder"
-	@echo "make signoff   the whole block from a clean checkout through sign-off"
+	@echo "make eco-final ECO 1 on the final database, with its GDS and Liberty views"
+	@echo "make handoff   every hand-off view of the ECO's database in one folder"
+	@echo "make signoff   the whole block from a clean checkout through sign-off of release"
+	@echo "               1.0 and of ECO 1, and the own checks on the ECO's layout"
 	@echo "make model     protocol models (outside CI)"
 
 test:
@@ -35,32 +38,44 @@ test:
 
 ci: test ci-flow check-faults check-cases
 
-# the project's own checks on the final layout, each failing when it cannot run; make -k
-# runs them all
-.PHONY: check-vt check-floorplan-final cell-parts
+# The project's own checks on one final layout, each failing when it cannot run; make -k
+# runs them all. They take the ECO's layout, which is release 1.1, unless OWN_CHECK_DIR
+# names the release's flow folder (OWN_CHECK_CONFIG=$(TOP) then).
+OWN_CHECK_DIR ?= $(BUILD)/eco
+OWN_CHECK_CONFIG ?= $(TOP)_eco
+
+.PHONY: check-vt check-floorplan-final cell-parts signoff-run-eco
 own-checks: check-vt check-floorplan-final cell-parts
-	$(MAKE) -k reset-x bist-netlist scan-chains scan-shift shift-skew ir-drop CHECK_STAGE=6_final
+	$(MAKE) -k reset-x bist-netlist scan-chains scan-shift shift-skew ir-drop CHECK_STAGE=6_final \
+		ROUTED_STAGE=6_final FLOW_DIR=$(OWN_CHECK_DIR) CHECKS_DIR=$(OWN_CHECK_DIR)/scripts \
+		IR_POWER_TABLE=$(wildcard $(BUILD)/signoff/$(OWN_CHECK_CONFIG)/power/instances.tsv)
 
-check-vt: final
-	python3 scripts/count_vt.py $(BUILD)/flow/6_final.def
+check-vt: $(OWN_CHECK_DIR)/6_final.odb
+	python3 scripts/count_vt.py $(OWN_CHECK_DIR)/6_final.def
 
-check-floorplan-final: final
-	python3 scripts/check_floorplan.py $(BUILD)/flow/1_floorplan.def $(BUILD)/flow/6_final.def $(BUILD)/flow/3_cts.scan
+check-floorplan-final: $(OWN_CHECK_DIR)/6_final.odb
+	python3 scripts/check_floorplan.py $(BUILD)/flow/1_floorplan.def $(OWN_CHECK_DIR)/6_final.def $(OWN_CHECK_DIR)/3_cts.scan
 
-cell-parts: final
-	python3 scripts/cell_parts.py $(SYNTH_DIR)/$(TOP).v $(BUILD)/flow/6_final.def
+cell-parts: $(OWN_CHECK_DIR)/6_final.odb
+	python3 scripts/cell_parts.py $(SYNTH_DIR)/$(TOP).v $(OWN_CHECK_DIR)/6_final.def
 
 signoff-run: final
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1; status=$$?; tail -60 $(BUILD)/signoff.log; exit $$status
 
-# the whole block from a clean checkout: layout, sign-off, then the own checks, which run
-# whatever the sign-off verdict
-signoff: final
-	$(MAKE) signoff-run; signoff_status=$$?; \
+signoff-run-eco: eco-final eco-sources
+	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff-eco.log 2>&1; status=$$?; \
+	tail -60 $(BUILD)/signoff-eco.log; exit $$status
+
+# The whole block from a clean checkout: the release 1.0 layout and its sign-off, ECO 1 and
+# its sign-off, then the own checks on the ECO's layout. Each step runs whatever the
+# verdict before it.
+signoff: final eco-final eco-sources
+	$(MAKE) signoff-run; release_status=$$?; \
+	$(MAKE) signoff-run-eco; eco_status=$$?; \
 	$(MAKE) -k own-checks > $(BUILD)/own-checks.log 2>&1; checks_status=$$?; \
 	grep -E "PASS|FAIL|passed|failed|^ir-drop: (functional|shift|bist) V|^group|^fault|SLVT|^outline|placed standard" $(BUILD)/own-checks.log; \
-	echo "sign-off exit $$signoff_status, own checks exit $$checks_status"; \
-	test $$signoff_status -eq 0 && test $$checks_status -eq 0
+	echo "sign-off exit $$release_status (release 1.0), $$eco_status (ECO 1), own checks exit $$checks_status"; \
+	test $$release_status -eq 0 && test $$eco_status -eq 0 && test $$checks_status -eq 0
 
 clean:
 	rm -rf $(BUILD)/*
