@@ -10,7 +10,14 @@ set supply 0.7
 set limit_pct 3.0
 set load_scale 1.25
 set bump_pitch 50.0
-set offsets {0 25 50 75}
+# Offsets (x, y) and (x + 50, y + 50) put bumps of the same rails on the same sites, so x
+# sweeps half the rail pattern's period and y all of it, in 5 um steps.
+set offsets_x {}
+set offsets_y {}
+for {set step 0} {$step < 20} {incr step} {
+    if {$step < 10} { lappend offsets_x [expr {5 * $step}] }
+    lappend offsets_y [expr {5 * $step}]
+}
 set sram_access_mw 4.0
 set sram_shift_mw 1.0
 set_thread_count 4
@@ -249,8 +256,8 @@ puts $sweep "load,net,offset_x_um,offset_y_um,bumps,worst_drop_mv,worst_drop_pct
 set faults {}
 foreach net {VDD VSS} {
     set worst($net) {-1}
-    foreach offset_x $offsets {
-        foreach offset_y $offsets {
+    foreach offset_x $offsets_x {
+        foreach offset_y $offsets_y {
             set sources $results/$load.$net.$offset_x.$offset_y.vsrc
             set bumps [write_sources $sources $net $offset_x $offset_y]
             # a grid that no bump pad reaches at some offset is unfed there, which fails
