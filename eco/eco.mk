@@ -46,3 +46,13 @@ $(ECO_DIR)/design.json: eco/tests.patch eco/design.py $(shell git ls-files $(ECO
 	cp -r $(ECO_COPIED) $(ECO_SOURCES)/
 	patch -d $(ECO_SOURCES) -p1 --no-backup-if-mismatch --batch < eco/tests.patch
 	python3 eco/design.py $(ECO_SOURCES) $@
+
+# the ECO's tests: its sign-off configuration's bench, coverage and mutants, and its bench
+# on the simulator from seed 1, three random starts and all ones
+.PHONY: eco-test eco-sim
+eco-test: eco-sources
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-eco-ci
+
+eco-sim: eco-sources
+	$(MAKE) sim sim-random-start BENCH_BUILD=$(ECO_DIR)/bench RANDOM_START_BUILD=$(ECO_DIR)/random-start \
+		BENCH_FILES="$(addprefix $(ECO_SOURCES)/,$(BENCH_FILES))" BENCH_MACROS="$$(echo $(ECO_SOURCES)/sim/macros/*.sv)"
