@@ -3,19 +3,20 @@ include tools/tools.mk
 endif
 
 # The hand-off views of the final database, rebuilt whole at each call. Nothing here starts
-# the layout or the IR check (make final, make ir-drop CHECK_STAGE=6_final), and a step stops
-# on an input that is missing or older than the final database.
-FLOW_DIR ?= $(BUILD)/flow
-FINAL_DIR ?= $(FLOW_DIR)/final
-IR_DIR ?= $(BUILD)/scripts/ir
+# the layout or the IR check (make eco-final, make own-checks), and a step stops on an input
+# that is missing or older than the final database.
+# release 1.1 is ECO 1's database, with the own checks' IR results on it
+HANDOFF_FLOW ?= $(BUILD)/eco
+HANDOFF_FINAL := $(HANDOFF_FLOW)/final
+HANDOFF_IR := $(HANDOFF_FLOW)/scripts/ir
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff-work
-HANDOFF_ENV = FLOW_BUILD=$(FLOW_DIR)
+HANDOFF_ENV = FLOW_BUILD=$(HANDOFF_FLOW)
 HANDOFF_MODES := func shift capture bist
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_FILES := $(TOP).gds $(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib) \
 	$(TOP).v scan_chains.csv $(TOP).spef $(foreach mode,$(HANDOFF_MODES),$(TOP)_$(mode).sdc) \
-	pin_order.csv pins.csv ir_drop.csv ir_map.png
+	pin_order.csv pins.csv ir_drop.csv ir_map.png ir_bist.csv
 
 .PHONY: handoff
 
@@ -26,28 +27,28 @@ handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
 define handoff_input
 	@for input in $(1); do \
 		test -s $$input || { echo "handoff: missing $$input"; exit 1; }; \
-		test ! $(FLOW_DIR)/6_final.odb -nt $$input || { echo "handoff: $$input is older than $(FLOW_DIR)/6_final.odb"; exit 1; }; \
+		test ! $(HANDOFF_FLOW)/6_final.odb -nt $$input || { echo "handoff: $$input is older than $(HANDOFF_FLOW)/6_final.odb"; exit 1; }; \
 	done
 endef
 
 $(HANDOFF_WORK)/fresh: FORCE
-	@test -s $(FLOW_DIR)/6_final.odb || { echo "handoff: missing $(FLOW_DIR)/6_final.odb"; exit 1; }
+	@test -s $(HANDOFF_FLOW)/6_final.odb || { echo "handoff: missing $(HANDOFF_FLOW)/6_final.odb"; exit 1; }
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	touch $@
 
 # layout with the SRAMs' pins from the kit; the streamed GDS, whose SRAMs are empty, must fail the check
 $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_WORK)/fresh
-	$(call handoff_input,$(FINAL_DIR)/$(TOP).gds)
-	$(PYTHON_EXE) flow/merge_macros.py merge $(FINAL_DIR)/$(TOP).gds $@ > $(HANDOFF_WORK)/gds.log 2>&1 \
+	$(call handoff_input,$(HANDOFF_FINAL)/$(TOP).gds)
+	$(PYTHON_EXE) flow/merge_macros.py merge $(HANDOFF_FINAL)/$(TOP).gds $@ > $(HANDOFF_WORK)/gds.log 2>&1 \
 		|| { tail -5 $(HANDOFF_WORK)/gds.log; exit 1; }
 	$(PYTHON_EXE) flow/merge_macros.py check $@
-	! $(PYTHON_EXE) flow/merge_macros.py check $(FINAL_DIR)/$(TOP).gds > $(HANDOFF_WORK)/gds_streamed.log 2>&1
+	! $(PYTHON_EXE) flow/merge_macros.py check $(HANDOFF_FINAL)/$(TOP).gds > $(HANDOFF_WORK)/gds_streamed.log 2>&1
 	grep -q "^fault: fakeram.* has no layout" $(HANDOFF_WORK)/gds_streamed.log
 
 $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).spef: $(HANDOFF_DIR)/%: $(HANDOFF_WORK)/fresh
-	$(call handoff_input,$(FINAL_DIR)/$*)
-	cp $(FINAL_DIR)/$* $@
+	$(call handoff_input,$(HANDOFF_FINAL)/$*)
+	cp $(HANDOFF_FINAL)/$* $@
 
 # Constraints of each mode as the database resolves them, with the driving cell named without
 # the library of one corner. Each must read back at another corner alone and unchanged, and
@@ -55,7 +56,7 @@ $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).spef: $(HANDOFF_DIR)/%: $(HANDOF
 .SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/written_$(mode).sdc)
 
 $(HANDOFF_WORK)/written_%.sdc: $(HANDOFF_WORK)/fresh
-	$(call handoff_input,$(FINAL_DIR)/$(TOP).spef)
+	$(call handoff_input,$(HANDOFF_FINAL)/$(TOP).spef)
 	$(HANDOFF_ENV) FLOW_MODE=$* HANDOFF_SDC=$@ $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/written_$*.log 2>&1 \
 		|| { tail -10 $(HANDOFF_WORK)/written_$*.log; exit 1; }
 
@@ -77,7 +78,7 @@ $(HANDOFF_WORK)/driverless_func.sdc: $(HANDOFF_WORK)/written_func.sdc $(HANDOFF_
 	grep -q "^fault: .*a driving cell" $(HANDOFF_WORK)/driver.log
 
 $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_WORK)/driverless_func.sdc
-	$(call handoff_input,$(FINAL_DIR)/$(TOP).spef)
+	$(call handoff_input,$(HANDOFF_FINAL)/$(TOP).spef)
 	$(HANDOFF_ENV) FLOW_CORNER=$* HANDOFF_SDC=$< HANDOFF_SDC_BACK=$(HANDOFF_WORK)/liberty_$*.sdc HANDOFF_LIBERTY=$@ \
 		$(PNR_RUN) flow/handoff_liberty.tcl > $(HANDOFF_WORK)/liberty_$*.log 2>&1 || { tail -10 $(HANDOFF_WORK)/liberty_$*.log; exit 1; }
 	python3 flow/handoff.py sdc-compare $< $(HANDOFF_WORK)/liberty_$*.sdc
@@ -85,22 +86,22 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_WORK)/driverless_func.sdc
 
 # scan-inserted netlist without taps and fill, which a netlist with both must fail
 $(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_WORK)/fresh
-	$(call handoff_input,$(FINAL_DIR)/$(TOP).v)
-	python3 flow/handoff.py netlist $(FINAL_DIR)/$(TOP).v
+	$(call handoff_input,$(HANDOFF_FINAL)/$(TOP).v)
+	python3 flow/handoff.py netlist $(HANDOFF_FINAL)/$(TOP).v
 	printf 'module $(TOP) (a);\n  input a;\n  TAPCELL_ASAP7_75t_L tap (.VDD(a));\n  FILLER_ASAP7_75t_L fill (.VDD(a));\nendmodule\n' \
 		> $(HANDOFF_WORK)/physical_cells.v
 	! python3 flow/handoff.py netlist $(HANDOFF_WORK)/physical_cells.v > $(HANDOFF_WORK)/physical_cells.log 2>&1
 	grep -q "^fault: 1 instances of TAPCELL" $(HANDOFF_WORK)/physical_cells.log
-	cp $(FINAL_DIR)/$(TOP).v $@
+	cp $(HANDOFF_FINAL)/$(TOP).v $@
 
 # Chain table of the definitions that the netlist's chains match. The definitions keep the
 # date of the stitching, so only their presence is checked.
 $(HANDOFF_DIR)/scan_chains.csv: $(HANDOFF_DIR)/$(TOP).v
-	@for input in $(FINAL_DIR)/scan/groups.csv $(FINAL_DIR)/scan/chains.csv; do \
+	@for input in $(HANDOFF_FINAL)/scan/groups.csv $(HANDOFF_FINAL)/scan/chains.csv; do \
 		test -s $$input || { echo "handoff: missing $$input"; exit 1; }; done
-	python3 scripts/scan_chains.py check $< $(FINAL_DIR)/scan > $(HANDOFF_WORK)/scan_chains.log 2>&1 \
+	python3 scripts/scan_chains.py check $< $(HANDOFF_FINAL)/scan > $(HANDOFF_WORK)/scan_chains.log 2>&1 \
 		|| { tail -10 $(HANDOFF_WORK)/scan_chains.log; exit 1; }
-	python3 flow/handoff.py scan-table $(FINAL_DIR)/scan $@
+	python3 flow/handoff.py scan-table $(HANDOFF_FINAL)/scan $@
 
 # pin shapes of the LEF, each ordered pin on its edge in order; two pins swapped must fail
 $(HANDOFF_DIR)/pin_order.csv: $(HANDOFF_WORK)/fresh
@@ -114,16 +115,28 @@ $(HANDOFF_DIR)/pins.csv: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/pin_order.csv
 	grep -q "^fault: north edge: .* does not follow" $(HANDOFF_WORK)/pins_swapped.log
 
 # IR results of both loads and the drop map; a functional sweep short of one offset must fail
-HANDOFF_IR_INPUTS = $(foreach load,functional shift,$(IR_DIR)/$(load).csv $(IR_DIR)/$(load).rails.csv \
-	$(IR_DIR)/$(load).VDD.worst_voltage.csv $(IR_DIR)/$(load).VSS.worst_voltage.csv)
+HANDOFF_IR_INPUTS = $(foreach load,functional shift,$(HANDOFF_IR)/$(load).csv $(HANDOFF_IR)/$(load).rails.csv \
+	$(HANDOFF_IR)/$(load).VDD.worst_voltage.csv $(HANDOFF_IR)/$(load).VSS.worst_voltage.csv)
 
 $(HANDOFF_DIR)/ir_drop.csv $(HANDOFF_DIR)/ir_map.png &: $(HANDOFF_DIR)/$(TOP).lef
 	$(call handoff_input,$(HANDOFF_IR_INPUTS))
-	python3 scripts/ir_map.py $(IR_DIR) $< $(HANDOFF_DIR)/ir_drop.csv $(HANDOFF_DIR)/ir_map.png
+	python3 scripts/ir_map.py $(HANDOFF_IR) $< $(HANDOFF_DIR)/ir_drop.csv $(HANDOFF_DIR)/ir_map.png
 	mkdir -p $(HANDOFF_WORK)/ir_cut
-	ln -sf $(abspath $(IR_DIR))/* $(HANDOFF_WORK)/ir_cut/
+	ln -sf $(abspath $(HANDOFF_IR))/* $(HANDOFF_WORK)/ir_cut/
 	rm $(HANDOFF_WORK)/ir_cut/functional.csv
-	sed 2d $(IR_DIR)/functional.csv > $(HANDOFF_WORK)/ir_cut/functional.csv
+	sed 2d $(HANDOFF_IR)/functional.csv > $(HANDOFF_WORK)/ir_cut/functional.csv
 	! python3 scripts/ir_map.py $(HANDOFF_WORK)/ir_cut $< $(HANDOFF_WORK)/ir_cut.csv $(HANDOFF_WORK)/ir_cut.png \
 		> $(HANDOFF_WORK)/ir_cut.log 2>&1
 	grep -q "^fault: the loads and nets were not solved over the same bump offsets" $(HANDOFF_WORK)/ir_cut.log
+
+# the BIST drop of each macro under test; a sweep short of one offset must fail
+HANDOFF_BIST_SWEEPS = $(foreach entry,$(IR_BIST_MACROS),$(lastword $(subst :, ,$(entry)))=$(HANDOFF_IR)/bist-$(firstword $(subst :, ,$(entry)))/bist.csv)
+
+$(HANDOFF_DIR)/ir_bist.csv: $(HANDOFF_WORK)/fresh
+	$(call handoff_input,$(foreach sweep,$(HANDOFF_BIST_SWEEPS),$(lastword $(subst =, ,$(sweep)))))
+	python3 flow/handoff.py ir-bist $@ $(HANDOFF_BIST_SWEEPS)
+	sed 2d $(lastword $(subst =, ,$(firstword $(HANDOFF_BIST_SWEEPS)))) > $(HANDOFF_WORK)/bist_cut.csv
+	! python3 flow/handoff.py ir-bist $(HANDOFF_WORK)/bist_cut.table \
+		$(firstword $(subst =, ,$(lastword $(HANDOFF_BIST_SWEEPS))))=$(lastword $(subst =, ,$(lastword $(HANDOFF_BIST_SWEEPS)))) \
+		$(firstword $(subst =, ,$(firstword $(HANDOFF_BIST_SWEEPS))))=$(HANDOFF_WORK)/bist_cut.csv > $(HANDOFF_WORK)/bist_cut.log 2>&1
+	grep -q "^fault: .*not the same as the others" $(HANDOFF_WORK)/bist_cut.log

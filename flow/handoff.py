@@ -8,6 +8,7 @@
   handoff.py scan-table SCAN_FOLDER TABLE
   handoff.py pins LEF PIN_ORDER TABLE
   handoff.py manifest FOLDER FILE...
+  handoff.py ir-bist TABLE MACRO=SWEEP.csv...
 
 Exit 0 when the view passes, 1 when a check fails, 2 when it cannot run.
 """
@@ -298,6 +299,37 @@ def pins(lef, pin_order, target):
     return report(faults[:20])
 
 
+def ir_bist(target, entries):
+    """The worst BIST drop of each macro under test on each net, over one set of bump offsets."""
+    rows = []
+    faults = []
+    offsets = None
+    for entry in entries:
+        macro, _, path = entry.partition("=")
+        if not macro or not path:
+            raise CannotRun(f"ir-bist takes MACRO=SWEEP.csv, not {entry}")
+        with open(path) as source:
+            sweep = list(csv.DictReader(source))
+        for net in ("VDD", "VSS"):
+            solved = [row for row in sweep if row.get("load") == "bist" and row.get("net") == net]
+            found = {(row["offset_x_um"], row["offset_y_um"]) for row in solved}
+            if offsets is None:
+                offsets = found
+            if not solved or found != offsets or len(solved) != len(found):
+                faults.append(f"{macro} {net}: solved over {len(found)} bump offsets, not the same as the others")
+                continue
+            worst = max(solved, key=lambda row: float(row["worst_drop_pct"]))
+            rows.append([macro, net, worst["offset_x_um"], worst["offset_y_um"], worst["worst_drop_mv"],
+                         worst["worst_drop_pct"], worst["instance"]])
+    with open(target, "w", newline="") as output:
+        table = csv.writer(output)
+        table.writerow(["macro_under_test", "net", "offset_x_um", "offset_y_um", "worst_drop_mv",
+                        "worst_drop_pct", "worst_instance"])
+        table.writerows(rows)
+    print(f"handoff: {target}, {len(rows)} rows over {len(offsets or [])} bump offsets")
+    return report(faults)
+
+
 def manifest(folder, expected):
     """Every file of the folder with its size, and exactly the expected files there."""
     names = sorted(name for name in os.listdir(folder) if name != "MANIFEST")
@@ -325,10 +357,11 @@ def main(arguments):
         "scan-table": (scan_table, (2, 2)),
         "pins": (pins, (3, 3)),
         "manifest": (lambda folder, *names: manifest(folder, names), (2, 99)),
+        "ir-bist": (lambda target, *entries: ir_bist(target, entries), (2, 99)),
     }
     try:
         if not arguments or arguments[0] not in commands:
-            raise CannotRun("usage: " + " | ".join(line.strip() for line in __doc__.splitlines()[2:10]))
+            raise CannotRun("usage: " + " | ".join(line.strip() for line in __doc__.splitlines()[2:11]))
         function, (least, most) = commands[arguments[0]]
         if not least <= len(arguments) - 1 <= most:
             raise CannotRun(f"{arguments[0]} takes {least} to {most} arguments")
