@@ -18,8 +18,11 @@ models*) and the sign-off command. Where something is not covered yet, the cell 
 so. All twelve bench runs pass on the RTL, and the rate of one stream reads 6.000
 cycles per triangle against the goal of 6 (bench run ``single_stream``, since run 04).
 Rows CG-1 to CG-6 come from the review of the one change after RTL freeze, the SRAM
-clock gating (*Bunbury-XFB specification*, section Change after freeze). Figures of
-layout runs name the run, and the runs are listed in the table of runs.
+clock gating (*Bunbury-XFB specification*, section Change after freeze). Rows EC-1 to
+EC-4 come from the review of ECO 1, the grid over the descriptor banks (*Bunbury-XFB
+specification*, section Change after release 1.0), which was reviewed in its first,
+block-wide form. Figures of layout runs name the run, and the runs are listed in the
+table of runs.
 
 .. list-table::
    :header-rows: 1
@@ -214,8 +217,8 @@ layout runs name the run, and the runs are listed in the table of runs.
        offset of (49, 49) um leaves one corner 110 um from the nearest bump of its
        net.
      - minor
-     - The IR script sweeps a 4 by 4 grid of offsets over one period and reports the
-       worst.
+     - The IR script sweeps the offsets over one period and reports the worst: a 4 by 4
+       grid at 25 um up to release 1.0, 5 um steps since (row EC-2).
      - ``make ir-drop``, which sweeps the offsets for both loads
    * - R2-1
      - A rollback returns the PPB write pointer to the commit pointer. A splitter that
@@ -290,11 +293,12 @@ layout runs name the run, and the runs are listed in the table of runs.
      - With gating, BIST on one macro opens its gate in every cycle, 4 mW into one
        macro by the requirement's rule, which is that macro's heaviest local load.
      - minor
-     - The project's IR script reports BIST on one descriptor bank and on one primitive
-       buffer, on top of the functional load, as figures.
-     - ``make ir-drop`` (``ir-drop-bist``): in run 07 at
-       1.25 times, descriptor bank 0 VDD 3.76% and VSS 4.76%, primitive buffer 0 VDD
-       1.48% and VSS 1.56%, not judged
+     - First, the project's IR script reported BIST on one descriptor bank and one
+       primitive buffer on top of the functional load, as figures (run 07: bank 0 VDD
+       3.76%, VSS 4.76%). Since ECO 1 it judges the BIST mode's own load against 3%
+       with each macro in turn under test, and the ECO brings both banks within it.
+     - ``make ir-drop-bist``: both banks fail on the release 1.0 database (run 09) and
+       pass on the ECO's (run 10)
    * - CG-5
      - Gated, the views' clock power falls below the requirement's 4 mW times the access
        rate, so the views alone no longer cover the rule.
@@ -315,3 +319,42 @@ layout runs name the run, and the runs are listed in the table of runs.
      - bench run ``workload`` (``make sim``); ``make check-faults-gates`` shows a stuck-on
        enable failing on the count and a stuck-off enable on the collar's assertion;
        ``make ir-drop``
+   * - EC-1
+     - The ECO's own sign-off configuration fails ``frozen`` on its own vias: a held M7
+       or M9 counts the landing of each new M7-M8 or M8-M9 via as a new shape (for
+       example ``via7_8_544_1600_21_7_78_78`` of VDD at 3.784, 9.5 um).
+     - serious
+     - Every layer is held, and the supply nets VDD and VSS alone are excepted, so every
+       signal and clock wire stays held on every layer. The supply's own changes are
+       judged by the grid, IR, routing, DRC and LVS checks.
+     - the sign-off ``frozen`` check of the ECO's configuration, which failed on the
+       first table and passes on this one (run 10)
+   * - EC-2
+     - The 4 by 4 sweep of bump offsets at 25 um holds only eight distinct placements of
+       each rail, since (x, y) and (x + 50, y + 50) are the same. On the block-wide form
+       of the ECO a 5 um sweep reads bank 0 at 2.32% on VDD at (10, 55 um), where the
+       coarse sweep gave 1.89%.
+     - minor
+     - The IR script sweeps 0 to 45 um in x and 0 to 95 um in y in 5 um steps, 200
+       offsets, for every load, and the specification and records give those figures.
+     - ``make ir-drop``; the before and after tables of run 10
+   * - EC-3
+     - In the block-wide form, the added VDD strap at 149.50 to 151.10 um lies above the
+       end of every M7 strap (147.92 um). It takes 19 M8-M9 vias and no M7-M8 via, so
+       it carries no current and only loads the M7 wires below it.
+     - minor
+     - The ECO adds one pair only, over the banks, where each strap meets the banks' M7
+       straps of its net; the stage prints the vias it adds.
+     - ``eco/grid.tcl``: 2 straps, 9 M7-M8 and 10 M8-M9 vias (run 10)
+   * - EC-4
+     - The timing views change: in the SS view of the block-wide form about 227 pin
+       capacitances and 700 tables
+       differ (``scan_in[8]`` 17.33 to 17.90 fF, a clock-to-output of ``axi_wdata[210]``
+       424.87 to 426.38 ps), while the plan said only that no cell, pin or signal wire
+       changes. The LEF is unchanged.
+     - minor
+     - Release 1.1 hands off its own Liberty views and SPEF, which replace release
+       1.0's, and the integration notes say so.
+     - ``make handoff`` on the ECO's database; *Bunbury-XFB integration notes*, section
+       Views
+

@@ -12,9 +12,9 @@ in *Bunbury-XFB specification*.
 Views
 =====
 
-``make handoff`` builds every view from the final database into ``build/handoff/``, after
-``make signoff`` (or ``make final`` and ``make ir-drop CHECK_STAGE=6_final``). Figures in
-these notes come from run 08, the release run, on the layout of the release commit.
+``make handoff`` builds every view from the release 1.1 database, that of ECO 1, into
+``build/handoff/``, after ``make signoff`` (or ``make eco-final`` and ``make
+own-checks``). Figures in these notes come from run 10, the sign-off run of ECO 1.
 
 .. list-table::
    :header-rows: 1
@@ -52,8 +52,24 @@ these notes come from run 08, the release run, on the layout of the release comm
      - worst static drop per rail over the bump offsets and the current per rail, for
        the functional workload and the shift load at 1.25 times, and a drop map of the
        worse load
+   * - ``ir_bist.csv``
+     - worst static drop per rail over the bump offsets with each of the ten macros in
+       turn under memory BIST, at 1.25 times
    * - ``MANIFEST``
      - every file with its size
+
+Release 1.1
+-----------
+
+Release 1.1 is ECO 1, a metal-only change of the release 1.0 database. It adds one VDD
+and one VSS strap on M8, 1.6 um wide, over the descriptor banks (y 123.90 to 125.50 um
+and 126.50 to 128.10 um, x 88.56 to 155.06 um), with 9 vias to M7 straps and 10 to M9
+straps of the same nets. Cells, placement, pins, the LEF, the netlist, the chain table,
+the pin order and every signal and clock wire are release 1.0's. The GDS, the SPEF and
+the three Liberty views change, because the new straps load the M7 wires below them:
+arcs and slacks move by up to 1 ps. They replace release 1.0's, and a chip that has
+integrated release 1.0 must take the new Liberty views and SPEF into its timing.
+``ir_bist.csv`` is new, and the IR results come from a finer sweep of bump offsets.
 
 Placement
 =========
@@ -97,7 +113,7 @@ Clocks
        arrival at the block's ports must lie within 20 ps of each other.
 
 Insertion delay from each clock port to the block's registers, the mean over the
-registers, after the clock trees, from the sign-off timing run of run 08:
+registers, after the clock trees, from the sign-off timing run of run 10:
 
 .. list-table::
    :header-rows: 1
@@ -108,9 +124,9 @@ registers, after the clock trees, from the sign-off timing run of run 08:
      - TT
      - FF
    * - ``core_clk`` (``func``, ``bist``)
-     - 331.9 ps
-     - 247.3 ps
-     - 199.6 ps
+     - 332.0 ps
+     - 247.4 ps
+     - 199.7 ps
    * - ``fabric_clk`` (``func``, ``bist``)
      - 297.1 ps
      - 218.3 ps
@@ -124,9 +140,9 @@ registers, after the clock trees, from the sign-off timing run of run 08:
      - 212.5 ps
      - 169.7 ps
    * - ``scan_clk2``
-     - 303.6 ps
-     - 229.5 ps
-     - 187.2 ps
+     - 303.7 ps
+     - 229.6 ps
+     - 187.3 ps
    * - ``scan_clk3``
      - 311.7 ps
      - 235.8 ps
@@ -135,7 +151,7 @@ registers, after the clock trees, from the sign-off timing run of run 08:
 All eight copies share these figures, so the chip balances its eight ``core_clk`` and
 ``fabric_clk`` branches to the same arrival at the pins. Each SRAM macro is clocked 35
 to 79 ps ahead of its unit's registers at SS through its own clock gate, inside these
-figures.
+figures (the flow's report of run 08, on the wires that release 1.1 keeps).
 
 The four scan clock pins stand beside the block's clock muxes on the west edge. They
 are separate chip routes, so they must be routed as matched nets from one source to
@@ -203,7 +219,7 @@ Scan
 
 There are 16 chains, four per shift group. Chain c runs from ``scan_in[c]`` to
 ``scan_out[c]`` on ``scan_clk<c/4>`` (rounded down), and the chain definitions
-(``scan_chains.csv``) give its length, 978 to 1,023 flops in run 08. Its inversion follows from the netlist (*Bunbury-XFB interface*, section
+(``scan_chains.csv``) give its length, 978 to 1,023 flops. Its inversion follows from the netlist (*Bunbury-XFB interface*, section
 Scan). A pattern is shifted at 200 MHz with the four clocks staggered, for as many
 cycles as the longest chain.
 
@@ -243,27 +259,28 @@ time:
 ``STATUS`` and the pins report pass or fail per macro in ``bist_fail_map`` (bits 0 to 3
 the vertex caches, 4 to 7 the primitive buffers, 8 and 9 the descriptor banks). Memory
 BIST and a shift through every chain pass in simulation on the release netlist (``make
-bist-netlist``, with and without injected faults, and ``make scan-shift``, run 08).
+bist-netlist``, with and without injected faults, and ``make scan-shift``, run 10).
 
 Each macro's clock is gated and runs only in the cycles in which it is accessed, so
 BIST, which accesses the macro under test in every cycle, is that macro's heaviest load.
-The project's IR check reports it as a figure (below).
+The project's IR check judges it against 3% with each macro in turn under test (below).
 
 Power
 =====
 
 The supplies are VDD and VSS, fed from the chip's bump array over the block. The
 block is designed for a 50 um array with VDD and VSS alternating in a checkerboard,
-landing at any offset. Its IR results are the worst over a 4 by 4 sweep of that
-offset. Each bump lands on a pad at least 20 um square, which must connect to every M9
+landing at any offset. Its IR results are the worst over 200 offsets, in 5 um steps
+over one period of the array. Each bump lands on a pad at least 20 um square, which must connect to every M9
 strap of the bump's net beneath it and to no strap of the other net (the strap pitch
 is given in *Bunbury-XFB specification*, section Power grid). The IR results assume
 exactly that pad, fed along each of those straps under it. M8 and M9 carry the
-block's power straps only (1.6 um wide at a 12.8 um pitch per net), and the chip
-reaches the block through M9 alone.
+block's power straps only (1.6 um wide at a 12.8 um pitch per net, with a second pair
+on M8 over the descriptor banks), and the chip reaches the block through M9 alone.
 
 The 3% per rail is the block's own share of the chip's drop budget, counted from its
-bumps down at 1.25 times the heavier of its functional and shift loads. The drop in
+bumps down at 1.25 times the heavier of its functional and shift loads, and since
+release 1.1 also under memory BIST of each macro. The drop in
 the package and bumps above them adds to it, so the chip's budget must leave the block
 its 3%.
 
@@ -271,31 +288,34 @@ its 3%.
    :header-rows: 1
    :widths: 46 27 27
 
-   * - load, run 08
+   * - load, run 10
      - current per rail
      - worst drop, VDD / VSS
-   * - functional long-strip workload at TT (sign-off), 1.0 times
+   * - functional long-strip workload at TT (sign-off), 1.0 times, bumps at (0, 75 um)
      - 38.5 mW, 55 mA
      - 1.33% / 1.20% (limit 2.4%)
    * - functional workload, 1.25 times (project's check)
      - 43.9 mA
-     - 1.48% / 1.55% (limit 3%)
+     - 2.28% / 2.44% (limit 3%)
    * - shift load, 1.25 times (project's check)
      - 36.3 mA
-     - 1.29% / 1.54% (limit 3%)
-   * - BIST on descriptor bank 0 over the functional load, 1.25 times
-     - figure only
-     - 3.76% / 4.76%
-   * - BIST on primitive buffer 0 over the functional load, 1.25 times
-     - figure only
-     - 1.48% / 1.56%
+     - 1.33% / 1.26% (limit 3%)
+   * - memory BIST of a descriptor bank, 1.25 times
+     - about 29 mA
+     - 2.70% / 2.59% at bank 0 (limit 3%)
+   * - memory BIST of a primitive buffer, 1.25 times
+     - about 29 mA
+     - 1.74% to 2.12% / 1.83% to 2.28% (limit 3%)
+   * - memory BIST of a vertex cache, 1.25 times
+     - about 28 mA
+     - 1.74% to 2.31% / 1.82% to 2.36% (limit 3%)
 
 The SRAMs count as the requirement's 4 mW at an access in every cycle, scaled by the
 access rate: 50% for the primitive buffers, 16.5% for the vertex caches and 0.3% to
 0.4% for the descriptor banks in the functional workload, 1 mW each in shift, and 4
-mW for the macro under BIST. The sign-off power check adds 2.0 mW per large macro and
-0.02 mW per bank to what the macros' views charge for their gated clocks. The BIST
-figures keep the whole functional load around the macro under test, which a BIST run
-does not have, so they bound it from above. The project's check gives its own current
+mW for the macro under BIST, whose march clocks it in every cycle while the others are
+idle. The BIST load takes the cells' activity from a BIST run on the final netlist over
+that march. The sign-off power check adds 2.0 mW per large macro and 0.02 mW per bank to
+what the macros' views charge for their gated clocks. The project's check gives its own current
 per rail in ``ir_drop.csv``, counted from its own sum of cell and SRAM power, which is
 why it differs from the sign-off power run's total.

@@ -62,7 +62,12 @@ record is always enough, because pushes and refills both alternate between the b
 so in the next cycle the refill uses the other bank.
 
 A record leaves the queue when assembly reaches its first slot. The queue therefore
-never holds more records than the ring holds vertices and cannot overflow. Assertions
+never holds more records than the ring holds vertices and cannot overflow. Its bound is
+lower still. While any vertex waits, one is being handed to the splitters, so at most
+63 records wait. A record pushed while the banks hold none goes to the prefetch
+registers, so whenever the banks hold a record, an older one is in the head register
+or on its way there, and the banks hold at most 62 of their 64 words. The bank count's
+top bit (64 records) is therefore never set. Assertions
 in the patch tracker's RTL check this bound, check that a record leaves only at its own
 slot, so records keep their order, and check that a refill never meets the buffered
 push in one bank. They run in every simulation of the RTL. The testbench does not
@@ -415,8 +420,8 @@ Memory BIST
 -----------
 
 The memory BIST runs March C- with a solid (all zeros) and a checkerboard background
-on one macro at a time, at 1 GHz, so it never loads the grid more than the functional
-workload does. The controller broadcasts a narrow command (address, operation,
+on one macro at a time, at 1 GHz, so the macro under test is accessed in every cycle
+(`IR drop`_). The controller broadcasts a narrow command (address, operation,
 background) to a collar at each macro. The collar drives its macro while
 ``bist_mode`` is set, compares the read data locally and keeps a sticky fail flag.
 The macro numbering, the start protocol and the result outputs are specified in
@@ -625,7 +630,7 @@ The supplies are VDD and VSS.
      - sparse straps, leaving most M7 tracks to signals
    * - M8
      - horizontal
-     - wide straps, power only
+     - wide straps, power only, a second pair over the descriptor banks since ECO 1
    * - M9
      - vertical
      - wide straps, power only, fed by the bumps
@@ -634,13 +639,19 @@ Bumps form a 50 um array over the block with VDD and VSS alternating in a
 checkerboard, so the bumps of one rail repeat every 100 um in each direction. The
 straps of each net on M8 and M9 repeat every 12.8 um, about a quarter of the bump
 pitch and a whole number of tracks, so every bump finds a strap of its own net within
-6.4 um of its centre. Strap widths
-are set in the power grid script against the IR budget below.
+6.4 um of its centre. Strap widths are set in the power grid script against the IR
+budget below. ECO 1 adds a second pair of M8 straps over the descriptor banks
+(`Change after release 1.0: the grid over the descriptor banks`_).
 
 The block lands on the chip's array at an offset that is not known in advance. The IR
-script therefore sweeps the array's offset over one period of the rail pattern in a
-4 by 4 grid, 0, 25, 50 and 75 um in each direction, which covers both assignments of
-VDD and VSS to a bump site, and reports the worst case. Each bump feeds every M9 strap
+script therefore sweeps the array's offset in 5 um steps, 0 to 45 um in x and 0 to 95 um
+in y, and reports the worst case. An offset of (x + 50, y + 50) puts bumps of the same
+rails on the same sites, so these 200 offsets cover every placement of the array. The
+figures of release 1.0 came from a 4 by 4 grid at 25 um steps, which holds only eight
+distinct placements of each rail. On the release database the finer sweep reads the
+functional load at 2.29% on VDD and 2.46% on VSS, against 1.48% and 1.55% on the
+coarse grid (run 10). The sign-off check feeds the array at one offset, (0, 75 um),
+the worst of the coarse grid. Each bump feeds every M9 strap
 of its net under a 20 um square pad, along the strap. Only bumps over the block feed
 it. The M5, M6 and M7 straps are five times denser over the two descriptor banks,
 whose supply pins sit on a 6 by 11 um outline.
@@ -724,6 +735,9 @@ IR drop
    * - shift (half the scan flops toggling each shift cycle, every clock gate open)
      - 22 mW
      - the project's IR script, against 3% at 1.25 times
+   * - memory BIST, each macro in turn under test
+     - 16 mW (measured, run 09)
+     - the project's IR script, against 3% at 1.25 times
 
 The functional load is expected to set the IR case, about 44 mW over 0.04 mm2 at 1.25
 times. Static drop scales with current, so holding the workload itself to 2.4% is the
@@ -734,11 +748,18 @@ view gives. The access rate is the number of rising edges of the macro's gated c
 per core cycle in the workload's window of steady writing, and the script stops if it
 differs from the chip enable's duty. The sign-off power check adds the same rule per
 macro (``macro_mw``, at 50% for all eight large macros and 0.5% for the banks) to what
-the views charge for their gated clocks. BIST on one macro opens its gate in every
-cycle, the heaviest local load of that macro. It is reported by the IR script for one
-descriptor bank and one primitive buffer on top of the functional load, as a figure
-and not against the limit. The power of the functional load is measured by the
-sign-off power check, and the drop of all loads by ``make ir-drop``.
+the views charge for their gated clocks. The power of the functional load is measured
+by the sign-off power check, and the drop of all loads by ``make ir-drop``.
+
+Memory BIST opens the gate of the macro under test in every cycle, the heaviest local
+load of that macro. The BIST load is the activity of a memory BIST run on the final
+netlist over the march of the macro under test, with every macro at 4 mW times its
+gated clock edges per core cycle in that march (one for the macro under test, none for
+the others). The IR script judges it at 1.25 times against 3% per rail with each of
+the ten macros in turn as the macro under test, and stops if the macro under test is
+clocked in fewer than 95% of its march's cycles. This target is ECO 1's own (`Change
+after release 1.0: the grid over the descriptor banks`_). The locked sign-off limits
+hold the workload alone.
 
 Sizing
 ------
@@ -843,6 +864,36 @@ and the macro models count gated edges against accesses, so a gate enable that i
 late or stuck on fails the bench. In run 07 the workload's power fell from 59.1 to
 38.5 mW and the sign-off drop to 1.33% on VDD and 1.20% on VSS. The run record of run
 07 compares the two layouts.
+
+Change after release 1.0: the grid over the descriptor banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the release 1.0 database the BIST load missed 3% at both descriptor banks, 4.08%
+on VDD and 5.05% on VSS at bank 0 over the 200 bump offsets (runs 09 and 10). The drop
+accrued along the single M7 strap of each net over the bank, whose VSS strap met M8 at
+its bottom end alone, and along M8 to the M9 strap under the nearest bump of the rail.
+The cuts between the layers and the macro's M4 pins took under 2 mV of the 32 mV that
+the diagnosis traced.
+
+Release 1.0's base layers are handed off, so ECO 1 is metal-only, on the routed
+release database. It adds a second pair of M8 straps in the 12.8 um pitch over the
+banks, VDD 6.42 um and VSS 9.02 um above the lower edge of the VSS strap below the
+banks, each 1.6 um wide and running 25 um past the banks on either side, with the
+grid's own vias to every M7 and M9 strap of the same net that they cross. The new VSS
+strap lies over the top end of each bank's M7 VSS strap, which is then fed from both
+ends, and the new pair doubles M8 beside the banks. M8 carries no signal wire, so no
+cell, pin or signal wire changes. The RTL and the layout scripts of release 1.0 are
+unchanged, so make still rebuilds its database, and the ECO is a script on that
+database (``eco/grid.tcl``, ``make eco-final``). The ECO's database is release 1.1. On
+it BIST on bank 0 reads 2.70% on VDD and 2.59% on VSS (run 10). Its own tests are a
+patch in ``eco/`` that make applies to a copy of the bench and the macro models.
+
+M8 couples to the signal and clock wires on M7 below it, so the new straps move timing
+by fractions of a picosecond. The same pair in every pitch over the whole block took up
+to 2.9 ps of setup slack. Over the banks alone it still takes 0.15 to 0.93 ps of setup
+in nine of the twelve pairs of mode and corner and 0.24 to 0.81 ps of hold in four, and
+the worst hold falls from +6.0 to +5.7 ps (run 10). A metal-only change cannot win
+that back.
 
 Protocol model
 ==============

@@ -110,3 +110,13 @@ area without taps and fill.
      - see 08
      - see 08
      - `09_bist_drop_diagnosis.rst`
+   * - 10
+     - ``ab514ed``
+     - ECO 1 on the release 1.0 database, whole sign-off of its configuration, PASS (29 passed)
+     - +58.7
+     - 0
+     - +5.7
+     - see 08
+     - 0 router, 0 deck
+     - 9,202
+     - `10_eco_bank_grid.rst`
