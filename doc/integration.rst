@@ -14,7 +14,8 @@ Views
 
 ``make handoff`` builds every view from the release 1.1 database, that of ECO 1, into
 ``build/handoff/``, after ``make signoff`` (or ``make eco-final`` and ``make
-own-checks``). Figures in these notes come from run 10, the sign-off run of ECO 1.
+own-checks``). Figures in these notes come from run 11, the release 1.1 run, whose
+figures equal those of run 10.
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +69,9 @@ straps of the same nets. Cells, placement, pins, the LEF, the netlist, the chain
 the pin order and every signal and clock wire are release 1.0's. The GDS, the SPEF and
 the three Liberty views change, because the new straps load the M7 wires below them:
 arcs and slacks move by up to 1 ps. They replace release 1.0's, and a chip that has
-integrated release 1.0 must take the new Liberty views and SPEF into its timing.
+integrated release 1.0 must take the new Liberty views and SPEF into its timing. The
+resolved constraints of shift and capture name other reference registers for some port
+budgets, since the register nearest the mean clock arrival has moved.
 ``ir_bist.csv`` is new, and the IR results come from a finer sweep of bump offsets.
 
 Placement
@@ -113,7 +116,7 @@ Clocks
        arrival at the block's ports must lie within 20 ps of each other.
 
 Insertion delay from each clock port to the block's registers, the mean over the
-registers, after the clock trees, from the sign-off timing run of run 10:
+registers, after the clock trees, from the sign-off timing run of run 11:
 
 .. list-table::
    :header-rows: 1
@@ -259,7 +262,7 @@ time:
 ``STATUS`` and the pins report pass or fail per macro in ``bist_fail_map`` (bits 0 to 3
 the vertex caches, 4 to 7 the primitive buffers, 8 and 9 the descriptor banks). Memory
 BIST and a shift through every chain pass in simulation on the release netlist (``make
-bist-netlist``, with and without injected faults, and ``make scan-shift``, run 10).
+bist-netlist``, with and without injected faults, and ``make scan-shift``, run 11).
 
 Each macro's clock is gated and runs only in the cycles in which it is accessed, so
 BIST, which accesses the macro under test in every cycle, is that macro's heaviest load.
@@ -288,7 +291,7 @@ its 3%.
    :header-rows: 1
    :widths: 46 27 27
 
-   * - load, run 10
+   * - load, run 11
      - current per rail
      - worst drop, VDD / VSS
    * - functional long-strip workload at TT (sign-off), 1.0 times, bumps at (0, 75 um)

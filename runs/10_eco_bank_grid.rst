@@ -98,6 +98,15 @@ rail (``make ir-drop-bist``). Release 1.0 is the same database before the ECO.
      - 1.74% to 2.31% / 1.84% to 2.36%
      - 1.74% to 2.31% / 1.82% to 2.36%
 
+The diagnosis of run 09 on the ECO's database (``make ir-diagnose``, at the worst
+offsets of the 5 um sweep) finds the bank's own M7 strap down to a small share, and the
+rest of the drop in the sideways run to a bump 40 to 60 um away::
+
+  ir-path: along the path by layer: M8 9.89 mV, M7 6.18 mV, M6-M7 0.57 mV, M6 0.55 mV,
+           M4-M5 0.42 mV, M7-M8 0.25 mV, ...; sum 18.09 mV           (VSS, bank strap M7 2.05 mV)
+  ir-path: along the path by layer: M8 10.08 mV, M7 3.45 mV, M9 3.35 mV, M7-M8 0.51 mV,
+           M4-M5 0.46 mV, ...; sum 18.93 mV                          (VDD, bank strap M7 2.63 mV)
+
 Before and after
 ----------------
 

@@ -120,3 +120,13 @@ area without taps and fill.
      - 0 router, 0 deck
      - 9,202
      - `10_eco_bank_grid.rst`
+   * - 11
+     - ``153e1d3``
+     - release 1.1 from a clean checkout, PASS (release 1.0 29 passed; ECO 1 30 passed, and release bars)
+     - +58.7
+     - 0
+     - +5.7
+     - see 08
+     - 0 router, 0 deck
+     - 9,202
+     - `11_release_1_1.rst`

@@ -12,23 +12,27 @@ once and placed eight times on the chip.
 
 ![release layout](runs/images/final.png)
 
-The picture is the final layout of the release 1.0 run, run 08 (`make picture`), which
-leaves out the supply straps on M8 and M9 and so draws release 1.1 alike. The north band
-holds the input register, the write-combining lanes and the pins of the vertex link and
-the AXI channel; below it each of the four stripes holds its stream's partial-primitive
-buffer above its vertex cache.
+The picture is the final layout of release 1.1, run 11 (`make picture`), drawn without
+the supply straps on M8 and M9. The north band holds the input register, the
+write-combining lanes and the pins of the vertex link and the AXI channel; below it
+each of the four stripes holds its stream's partial-primitive buffer above its vertex
+cache.
 
 ## Status
 
-Release 1.0 is **signed off**: commit `904555b`, run 08. Release 1.1 is ECO 1, a
-metal-only change of the release 1.0 database that brings the static drop of memory
-BIST at the descriptor banks within 3% (*run records 09 and 10*). On the working build,
-`signoff run signoff/xfb_eco.toml` ended in SIGNOFF PASS and every own check passed on
-the ECO's layout (run 10, the ECO of commit `ab514ed`); the release run from a clean
-checkout is next. Figures below come from run 10. Setup and hold did not all stay at
-least as good as release 1.0 (see Open).
+Release 1.1 is **signed off**. It is ECO 1, a metal-only change of the release 1.0
+database that brings the static drop of memory BIST at the descriptor banks within 3%
+(*run records 09 and 10*). It was made from a clean checkout of commit `153e1d3`: `make
+signoff` (the release 1.0 layout and the whole `signoff run` of its configuration, ECO 1
+and the whole `signoff run` of the ECO's configuration, and every own check on the ECO's
+layout), `make handoff`, then `signoff run signoff/xfb_eco.toml --release`. All three
+sign-off runs ended in SIGNOFF PASS, every own check passed, and all figures below come
+from that run, run 11 (*run record 11*), whose figures equal those of run 10. Release 1.0
+is commit `904555b` (run 08); make still rebuilds its database, on which the ECO is
+applied. Commits after `153e1d3` change only the documents and `tools/README.rst`. Setup
+and hold of the ECO did not all stay at least as good as release 1.0's (see Open).
 
-| target | limit | measured, run 10 | where |
+| target | limit | measured, run 11 | where |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup slack >= 0 | +58.7 ps (func and bist) | sign-off `slack` |
 | hold at FF, every mode | 8 ps uncertainty, slack >= 0 | +5.7 ps worst (shift and capture) | sign-off `slack` |
@@ -120,7 +124,7 @@ space (for example under `/var/cache`) before the first build.
   Two of those mutants are now caught.
 - Static IR of release 1.0: the sign-off check failed on VSS (2.85%) up to run 06 at a
   descriptor bank whose clock ran in every cycle. With every SRAM clock gated, the one
-  RTL change after freeze, it reads 1.33% and 1.20% (runs 07, 08 and 10).
+  RTL change after freeze, it reads 1.33% and 1.20% (runs 07, 08, 10 and 11).
 - The outline is fixed in the floorplan settings at the frozen die, and the flow stops
   when the cells no longer fit it.
 
