@@ -17,7 +17,6 @@ SIGNOFF_FLAGS ?=
 -include models/models.mk
 -include scripts/scripts.mk
 -include flow/handoff.mk
--include eco/eco.mk
 
 .PHONY: help test ci signoff signoff-run own-checks picture clean
 
@@ -27,10 +26,8 @@ help:
 	@echo "make synth     synthesis"
 	@echo "make place     through global placement"
 	@echo "make final     through routing, fill, GDS and hand-off views"
-	@echo "make eco-final ECO 1 on the final database, with its GDS and Liberty views"
-	@echo "make handoff   every hand-off view of the ECO's database in one folder"
-	@echo "make signoff   the whole block from a clean checkout through sign-off of release"
-	@echo "               1.0 and of ECO 1, and the own checks on the ECO's layout"
+	@echo "make handoff   every hand-off view of the final database in one folder"
+	@echo "make signoff   the whole block from a clean checkout through sign-off and the own checks"
 	@echo "make model     protocol models (outside CI)"
 
 test:
@@ -38,17 +35,15 @@ test:
 
 ci: test ci-flow check-faults check-cases
 
-# The project's own checks on one final layout, each failing when it cannot run; make -k
-# runs them all. They take the ECO's layout, which is release 1.1, unless OWN_CHECK_DIR
-# names the release's flow folder (OWN_CHECK_CONFIG=$(TOP) then).
-OWN_CHECK_DIR ?= $(BUILD)/eco
-OWN_CHECK_CONFIG ?= $(TOP)_eco
+# The project's own checks on the final layout, each failing when it cannot run; make -k
+# runs them all.
+OWN_CHECK_DIR ?= $(BUILD)/flow
 
-.PHONY: check-vt check-floorplan-final cell-parts signoff-run-eco
+.PHONY: check-vt check-floorplan-final cell-parts
 own-checks: check-vt check-floorplan-final cell-parts
 	$(MAKE) -k reset-x bist-netlist scan-chains scan-shift shift-skew ir-drop CHECK_STAGE=6_final \
 		ROUTED_STAGE=6_final FLOW_DIR=$(OWN_CHECK_DIR) CHECKS_DIR=$(OWN_CHECK_DIR)/scripts \
-		IR_POWER_TABLE=$(wildcard $(BUILD)/signoff/$(OWN_CHECK_CONFIG)/power/instances.tsv)
+		IR_POWER_TABLE=$(wildcard $(BUILD)/signoff/$(TOP)/power/instances.tsv)
 
 check-vt: $(OWN_CHECK_DIR)/6_final.odb
 	python3 scripts/count_vt.py $(OWN_CHECK_DIR)/6_final.def
@@ -62,20 +57,14 @@ cell-parts: $(OWN_CHECK_DIR)/6_final.odb
 signoff-run: final
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1; status=$$?; tail -60 $(BUILD)/signoff.log; exit $$status
 
-signoff-run-eco: eco-final eco-sources
-	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff-eco.log 2>&1; status=$$?; \
-	tail -60 $(BUILD)/signoff-eco.log; exit $$status
-
-# The whole block from a clean checkout: the release 1.0 layout and its sign-off, ECO 1 and
-# its sign-off, then the own checks on the ECO's layout. Each step runs whatever the
-# verdict before it.
-signoff: final eco-final eco-sources
-	$(MAKE) signoff-run; release_status=$$?; \
-	$(MAKE) signoff-run-eco; eco_status=$$?; \
+# The whole block from a clean checkout: the layout, its sign-off, then the own checks.
+# Each step runs whatever the verdict before it.
+signoff: final
+	$(MAKE) signoff-run; signoff_status=$$?; \
 	$(MAKE) -k own-checks > $(BUILD)/own-checks.log 2>&1; checks_status=$$?; \
 	grep -E "PASS|FAIL|passed|failed|^ir-drop: (functional|shift|bist) V|^group|^fault|SLVT|^outline|placed standard" $(BUILD)/own-checks.log; \
-	echo "sign-off exit $$release_status (release 1.0), $$eco_status (ECO 1), own checks exit $$checks_status"; \
-	test $$release_status -eq 0 && test $$eco_status -eq 0 && test $$checks_status -eq 0
+	echo "sign-off exit $$signoff_status, own checks exit $$checks_status"; \
+	test $$signoff_status -eq 0 && test $$checks_status -eq 0
 
 clean:
 	rm -rf $(BUILD)/*

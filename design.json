@@ -52,6 +52,7 @@
   "bench": {
     "top": "xfb_tb",
     "files": [
+      "sim/macros/xfb_macro_pkg.sv",
       "tb/xfb_model_pkg.sv",
       "tb/xfb_vertex_source.sv",
       "tb/xfb_axi_memory.sv",

@@ -3,10 +3,9 @@ include tools/tools.mk
 endif
 
 # The hand-off views of the final database, rebuilt whole at each call. Nothing here starts
-# the layout or the IR check (make eco-final, make own-checks), and a step stops on an input
+# the layout or the IR check (make final, make own-checks), and a step stops on an input
 # that is missing or older than the final database.
-# release 1.1 is ECO 1's database, with the own checks' IR results on it
-HANDOFF_FLOW ?= $(BUILD)/eco
+HANDOFF_FLOW ?= $(BUILD)/flow
 HANDOFF_FINAL := $(HANDOFF_FLOW)/final
 HANDOFF_IR := $(HANDOFF_FLOW)/scripts/ir
 HANDOFF_DIR := $(BUILD)/handoff

@@ -18,7 +18,7 @@ SCAN_DEFINITIONS ?= $(shell for folder in $(sort $(wildcard $(FLOW_DIR)/*.scan))
 	[[ "$$(basename $$folder .scan)" > "$(LAYOUT_STAGE)" ]] || echo $$folder; done | tail -1)
 
 KIT_MODELS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
-MACRO_MODELS := $(sort $(wildcard sim/macros/*.sv))
+MACRO_MODELS := sim/macros/xfb_macro_pkg.sv $(filter-out sim/macros/xfb_macro_pkg.sv,$(sort $(wildcard sim/macros/*.sv)))
 RTL_MODELS = $(RTL_FILES) $(CELL_MODELS) $(MACRO_MODELS)
 netlist_models = $(CHECKS_DIR)/netlist/$(1).v $(CHECKS_DIR)/cells/$(1).v $(KIT_MODELS) $(MACRO_MODELS)
 SIMULATION_SECONDS := 1800

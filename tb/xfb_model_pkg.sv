@@ -145,6 +145,19 @@ package xfb_model_pkg;
     int               triangle_serial;
     logic [255:0]     image [logic [47:0]];
 
+    // Vertex caches. Every beat is written into its stream's cache. v[k] is read from the
+    // cache only if a later beat of the stream reached the stripe register before the
+    // splitter took v[k]. That moment is not seen at the ports, so a vertex counts as held in
+    // the stripe register only when no later beat of its stream came before its triangle's
+    // first W beat, or before the block was next found idle.
+    longint           cache_writes [STREAMS];
+    longint           cache_vertices [STREAMS];
+    longint           stripe_held [STREAMS];
+    int               newest_triangle [STREAMS];
+    bit               newest_open [STREAMS];
+    bit [STREAMS-1:0] held_pending [int];
+    longint           later_beat [int];
+
     // statistics
     int vertices_kept;
     int vertices_dropped;
@@ -179,6 +192,15 @@ package xfb_model_pkg;
         response_error_count[s] = 0;
         expected[s].delete();
       end
+      for (int s = 0; s < STREAMS; s++) begin
+        cache_writes[s] = 0;
+        cache_vertices[s] = 0;
+        stripe_held[s] = 0;
+        newest_triangle[s] = -1;
+        newest_open[s] = 0;
+      end
+      held_pending.delete();
+      later_beat.delete();
       link_error_count = 0;
       link_error = 0;
       patch_sequence = 0;
@@ -250,6 +272,7 @@ package xfb_model_pkg;
         first_restart = restart;
         first_patch_start = patch_start;
       end
+      stripe_beat(beat_stream(beat_index), cycle);
       vertex_data[beat_stream(beat_index)] = data;
       beat_index++;
       last = stream_count();
@@ -268,18 +291,27 @@ package xfb_model_pkg;
     endfunction
 
     function void close_vertex(longint cycle);
+      int committed = -1;
       if (first_restart || restart_pending) begin
         position = 0;
         restart_pending = 0;
       end
       if (first_patch_start)
         patch_sequence++;
-      if (position >= 2)
+      if (position >= 2) begin
         close_triangle(cycle);
+        if (triangles[triangle_serial - 1].committed) begin
+          committed = triangle_serial - 1;
+          held_pending[committed] = stream_enable;
+        end
+      end
       for (int s = 0; s < STREAMS; s++)
         if (stream_enable[s]) begin
           trailing[s][0] = trailing[s][1];
           trailing[s][1] = vertex_data[s];
+          cache_vertices[s]++;
+          newest_triangle[s] = committed;
+          newest_open[s] = 1;
         end
       position++;
       vertices_kept++;
@@ -330,6 +362,47 @@ package xfb_model_pkg;
       triangle_serial++;
     endfunction
 
+    // a beat that replaces the stream's newest vertex in its stripe register
+    function void stripe_beat(int stream, longint cycle);
+      cache_writes[stream]++;
+      if (newest_open[stream]) begin
+        newest_open[stream] = 0;
+        if (newest_triangle[stream] >= 0)
+          later_beat[newest_triangle[stream] * STREAMS + stream] = cycle;
+      end
+    endfunction
+
+    // The splitters took the closing vertex before the triangle's first W beat, so each
+    // stream whose later beat came no earlier than that beat held the vertex in its stripe
+    // register.
+    function void stripe_written(int triangle, longint cycle);
+      if (!held_pending.exists(triangle))
+        return;
+      for (int s = 0; s < STREAMS; s++)
+        if (held_pending[triangle][s]) begin
+          int key;
+          key = triangle * STREAMS + s;
+          if (!later_beat.exists(key) || later_beat[key] >= cycle) begin
+            stripe_held[s]++;
+            if (newest_triangle[s] == triangle)
+              newest_open[s] = 0;
+          end
+          later_beat.delete(key);
+        end
+      held_pending.delete(triangle);
+    endfunction
+
+    // STATUS.IDLE read as 1: every splitter has taken its stream's newest vertex
+    function void stripe_idle();
+      for (int s = 0; s < STREAMS; s++)
+        if (newest_open[s]) begin
+          stripe_held[s]++;
+          newest_open[s] = 0;
+        end
+      held_pending.delete();
+      later_beat.delete();
+    endfunction
+
     function void write_response(int stream, logic [1:0] bresp);
       if (bresp[1])
         response_error_count[stream] = saturating_increment(response_error_count[stream]);
@@ -343,8 +416,10 @@ package xfb_model_pkg;
       if (expected[beat.stream].size() == 0)
         return $sformatf("stream %0d: unexpected write at %h", beat.stream, beat.address);
       item = expected[beat.stream].pop_front();
-      if (triangles.exists(item.triangle) && triangles[item.triangle].first_write_cycle < 0)
+      if (triangles.exists(item.triangle) && triangles[item.triangle].first_write_cycle < 0) begin
         triangles[item.triangle].first_write_cycle = beat.cycle;
+        stripe_written(item.triangle, beat.cycle);
+      end
       if (beat.address != item.address)
         return $sformatf("stream %0d triangle %0d: address %h, expected %h", beat.stream,
                          item.triangle, beat.address, item.address);

@@ -246,6 +246,8 @@ module xfb_tb;
   longint   last_traffic = -1;
   logic [255:0] data_mask = '1;
   ahb_response_t response_scratch;
+  longint   cache_reads_before [STREAMS];
+  longint   cache_writes_before [STREAMS];
 
   // scoreboard
   function automatic void check_writes();
@@ -294,6 +296,12 @@ module xfb_tb;
         core_high_edges <= core_high_edges + 1;
     end
   end
+
+  // resets that have acted, for the macro models' check that no word is read before it is
+  // written again
+  always @(posedge core_clk)
+    if (!core_rst_n && core_low_edges == RESET_SETTLE_CYCLES)
+      xfb_macro_pkg::core_resets++;
 
   assert property (@(posedge core_clk) core_low_edges >= RESET_SETTLE_CYCLES |-> !vin_ready)
   else bench_error($sformatf("cycle %0d: vin_ready high in core reset", core_cycle));
@@ -625,8 +633,10 @@ module xfb_tb;
       check_writes();
       for (int poll = 0; poll < 200; poll++) begin
         read_register(STATUS_ADDRESS, status, 1'b0);
-        if (status[0])
+        if (status[0]) begin
+          model.stripe_idle();
           break;
+        end
         if (poll == 199)
           bench_error($sformatf("cycle %0d: STATUS.IDLE not set after the traffic (%h)", core_cycle,
                                 status));
@@ -646,6 +656,43 @@ module xfb_tb;
       check_all_registers();
       check_memory();
     endtask
+
+    // vertex cache accesses that the macro models count, from the end of the run's reset
+    function automatic void cache_baseline();
+      for (int s = 0; s < STREAMS; s++) begin
+        cache_reads_before[s] = xfb_macro_pkg::reads[s];
+        cache_writes_before[s] = xfb_macro_pkg::writes[s];
+      end
+    endfunction
+
+    // every beat written into its stream's cache once, and no read for a vertex that was
+    // held in the stripe register
+    function automatic void check_vertex_caches(string run);
+      longint held = 0;
+      for (int s = 0; s < STREAMS; s++) begin
+        longint reads;
+        longint writes;
+        longint allowed;
+        if (xfb_macro_pkg::models[s] != 1) begin
+          bench_error($sformatf("%s: no access counts from the model of vertex cache %0d", run, s));
+          continue;
+        end
+        reads = xfb_macro_pkg::reads[s] - cache_reads_before[s];
+        writes = xfb_macro_pkg::writes[s] - cache_writes_before[s];
+        allowed = model.cache_vertices[s] - model.stripe_held[s];
+        held += model.stripe_held[s];
+        $display("%s: vertex cache %0d, %0d writes, %0d reads, %0d vertices, %0d held in the stripe register",
+                 run, s, writes, reads, model.cache_vertices[s], model.stripe_held[s]);
+        if (writes != model.cache_writes[s])
+          bench_error($sformatf("%s: vertex cache %0d written %0d times for %0d beats", run, s, writes,
+                                model.cache_writes[s]));
+        if (reads > allowed)
+          bench_error($sformatf("%s: vertex cache %0d read %0d times, at most %0d expected (%0d vertices, %0d held in the stripe register)",
+                                run, s, reads, allowed, model.cache_vertices[s], model.stripe_held[s]));
+      end
+      if (held == 0)
+        bench_error($sformatf("%s: no vertex held in a stripe register, so no cache read was checked", run));
+    endfunction
 
     // figures
     function automatic int largest_latency(int first_triangle, int last_triangle,
@@ -707,6 +754,7 @@ module xfb_tb;
       int  measured;
       real rate;
       reset_all();
+      cache_baseline();
       configure(4'hF);
       u_memory.response_latency = 120;
       first_triangle = model.triangle_serial;
@@ -722,6 +770,7 @@ module xfb_tb;
         bench_error("workload: no steady-state window");
       assert (rate <= 12.0)
       else bench_error($sformatf("workload: %0.3f cycles per triangle, goal 12.0", rate));
+      check_vertex_caches("workload");
       check_quiet();
     endtask
 
@@ -733,6 +782,7 @@ module xfb_tb;
       int         worst;
       int         last_triangle;
       reset_all();
+      cache_baseline();
       u_memory.response_latency = 16;
       first_triangle = model.triangle_serial;
 
@@ -783,6 +833,7 @@ module xfb_tb;
         bench_error("latency: no triangle measured");
       assert (largest <= 12)
       else bench_error($sformatf("latency: %0d cycles, goal 12", largest));
+      check_vertex_caches("latency");
       check_quiet();
     endtask
 
@@ -1382,17 +1433,78 @@ module xfb_tb;
         bench_error($sformatf("BIST: done %0d cycles after the start, limit 16384", waited));
     endtask
 
-    // the fault run makes every macro faulty
+    // The fault run makes every macro faulty, each kind at its first word in some macros
+    // and at its last in the others, so every bit of the map stands for one of the two ends.
     function automatic void check_bist_result(bit faulty);
-      if (faulty && (bist_fail !== 1'b1 || bist_fail_map !== 10'h3FF))
-        bench_error($sformatf("BIST: fail %0d map %b, expected 1 and 1111111111", bist_fail,
-                              bist_fail_map));
-      if (!faulty && (bist_fail !== 1'b0 || bist_fail_map !== 10'h000))
-        bench_error($sformatf("BIST: fail %0d map %b on good macros", bist_fail, bist_fail_map));
+      logic [9:0] expected;
+      expected = faulty ? planted_faults() : 10'h000;
+      if (faulty) begin
+        if (expected !== 10'h3FF)
+          bench_error($sformatf("BIST: faults planted in macros %b, expected all ten", expected));
+        if (!fault_planted(0, 7, 0) || !fault_planted(0, 7, 63) || !fault_planted(8, 9, 0) ||
+            !fault_planted(8, 9, 31))
+          bench_error("BIST: the faults do not cover the first and last word of both macro kinds");
+      end
+      for (int i = 0; i < 10; i++)
+        if (bist_fail_map[i] !== expected[i])
+          bench_error($sformatf("BIST: map %b, expected %b; macro %0d has its fault at word %0d",
+                                bist_fail_map, expected, i, xfb_macro_pkg::fault_words[i]));
+      if (bist_fail !== (|expected))
+        bench_error($sformatf("BIST: fail %b with map %b", bist_fail, bist_fail_map));
       model.bist_done = 1'b1;
-      model.bist_fail = faulty;
-      model.bist_fail_map = faulty ? 10'h3FF : 10'h000;
+      model.bist_fail = |expected;
+      model.bist_fail_map = expected;
     endfunction
+
+    // Built here and not in place under if (faulty), where Verilator folded the map to zero.
+    function automatic logic [9:0] planted_faults();
+      logic [9:0] planted;
+      for (int i = 0; i < 10; i++)
+        planted[i] = xfb_macro_pkg::fault_words[i] >= 0;
+      return planted;
+    endfunction
+
+    function automatic bit fault_planted(int first, int last, int word);
+      for (int i = first; i <= last; i++)
+        if (xfb_macro_pkg::fault_words[i] == word)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    function automatic void check_bist_cleared(string when);
+      if (bist_done !== 1'b0 || bist_fail !== 1'b0 || bist_fail_map !== 10'h000)
+        bench_error($sformatf("BIST: done %b, fail %b, map %b %s", bist_done, bist_fail,
+                              bist_fail_map, when));
+    endfunction
+
+    // A core reset clears the results of a run that found faults, and stops a run that has
+    // already found some, which then never finishes. bist_mode stays set through the resets.
+    task automatic bist_against_reset(int cycles);
+      int finished;
+      bist_mode_request = 1'b1;
+      repeat (8) @(posedge core_clk);
+      bist_run(finished);
+      check_bist_result(1'b1);
+      check_register(STATUS_ADDRESS);
+      core_reset();
+      check_bist_cleared("after a core reset");
+      check_register(STATUS_ADDRESS);
+
+      // a quarter of a run in, the first two macros have been found faulty
+      @(posedge core_clk);
+      bist_start_request = 1'b1;
+      repeat (6) @(posedge core_clk);
+      bist_start_request = 1'b0;
+      repeat (cycles / 4) @(posedge core_clk);
+      core_reset();
+      check_bist_cleared("after a core reset in a run");
+      check_register(STATUS_ADDRESS);
+      repeat (cycles) @(posedge core_clk);
+      check_bist_cleared("a run's length after a core reset in it");
+      check_register(STATUS_ADDRESS);
+      bist_mode_request = 1'b0;
+      repeat (8) @(posedge core_clk);
+    endtask
 
     task automatic run_bist(bit faulty);
       logic [31:0] rdata;
@@ -1480,6 +1592,11 @@ module xfb_tb;
       quiet = 1'b0;
       wait_drained();
       check_quiet();
+
+      if (faulty) begin
+        disable_block();
+        bist_against_reset(cycles);
+      end
     endtask
 
     task automatic wait_fabric_edge(longint target);

@@ -11,7 +11,7 @@ BENCH_TESTS := workload latency strips overflow backpressure link_errors registe
 BENCH_FILES := tb/xfb_model_pkg.sv tb/xfb_vertex_source.sv tb/xfb_axi_memory.sv \
 	tb/xfb_ahb_master.sv tb/xfb_tb.sv
 BENCH_RTL := rtl/xfb_pkg.sv $(filter-out rtl/xfb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-BENCH_MACROS := $(sort $(wildcard sim/macros/*.sv))
+BENCH_MACROS := sim/macros/xfb_macro_pkg.sv $(filter-out sim/macros/xfb_macro_pkg.sv,$(sort $(wildcard sim/macros/*.sv)))
 BENCH_CELLS := $(BUILD)/cell-models/asap7_cells.v
 BENCH_SOURCES := $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_CELLS) $(BENCH_FILES)
 
