@@ -650,11 +650,11 @@ rails on the same sites, so these 200 offsets cover every placement of the array
 figures of release 1.0 came from a 4 by 4 grid at 25 um steps, which holds only eight
 distinct placements of each rail. On the release database the finer sweep reads the
 functional load at 2.29% on VDD and 2.46% on VSS, against 1.48% and 1.55% on the
-coarse grid (run 10). The sign-off check feeds the array at one offset, (0, 75 um),
-the worst of the coarse grid. Each bump feeds every M9 strap
-of its net under a 20 um square pad, along the strap. Only bumps over the block feed
-it. The M5, M6 and M7 straps are five times denser over the two descriptor banks,
-whose supply pins sit on a 6 by 11 um outline.
+coarse grid (run 10). The sign-off check feeds each rail at its own worst offset of
+that sweep (`Feed points of the sign-off`_). Each bump feeds every M9 strap of its net
+under a 20 um square pad, at points 2 um apart along the strap. Only bumps over the
+block feed it. The M5, M6 and M7 straps are five times denser over the two descriptor
+banks, whose supply pins sit on a 6 by 11 um outline.
 
 Budgets
 =======
@@ -746,10 +746,9 @@ script against 3%. Each SRAM counts 4 mW when accessed every core cycle, scaled 
 access rate in the workload, and 1 mW in shift, in place of whatever the macro's own
 view gives. The access rate is the number of rising edges of the macro's gated clock
 per core cycle in the workload's window of steady writing, and the script stops if it
-differs from the chip enable's duty. The sign-off power check adds the same rule per
-macro (``macro_mw``, at 50% for all eight large macros and 0.5% for the banks) to what
-the views charge for their gated clocks. The power of the functional load is measured
-by the sign-off power check, and the drop of all loads by ``make ir-drop``.
+differs from the chip enable's duty. The power of the functional load is measured by
+the sign-off power check (`SRAM power in the sign-off`_), and the drop of the three
+loads by ``make ir-drop``.
 
 Memory BIST opens the gate of the macro under test in every cycle, the heaviest local
 load of that macro. The BIST load is the activity of a memory BIST run on the final
@@ -760,6 +759,78 @@ the ten macros in turn as the macro under test, and stops if the macro under tes
 clocked in fewer than 95% of its march's cycles. This target is ECO 1's own (`Change
 after release 1.0: the grid over the descriptor banks`_). The locked sign-off limits
 hold the workload alone.
+
+SRAM power in the sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off power check charges each macro what its view gives for the workload,
+mostly leakage and the gated clock, and adds ``macro_mw`` of the macro's type to every
+instance. The SRAM rule above is applied through it with the view counted once.
+``macro_mw`` of a type is the largest shortfall of an instance's rule figure against its
+view over the instances of that type, and a type without a shortfall takes none, so no
+macro is counted below its rule figure. The primitive buffers and the vertex caches are
+both ``fakeram7_64x256`` and share one figure. With the views of release 1.1, from the
+power table of its sign-off run (run 11), in mW:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 18 18 18
+
+   * - macros
+     - access rate
+     - rule, each
+     - view, each
+     - counted, each
+     - counted, all (rule)
+   * - primitive buffers, 4
+     - 50%
+     - 2.0
+     - 1.484 to 1.530
+     - 2.000 to 2.046
+     - 8.06 (8.0)
+   * - vertex caches, 4
+     - 16.5%
+     - 0.66
+     - 0.553 to 0.568
+     - 1.069 to 1.084
+     - 4.31 (2.64)
+   * - descriptor banks, 2
+     - 0.5%
+     - 0.02
+     - 0.139
+     - 0.139
+     - 0.28 (0.04)
+   * - all ten
+     -
+     -
+     - 8.53 in all
+     -
+     - 12.66 (10.7)
+
+The largest shortfall is that of primitive buffer 1, 2.0 - 1.484 mW, so
+``fakeram7_64x256`` takes 0.516 mW. The banks' views alone exceed 0.02 mW, so
+``fakeram_32x46`` takes no ``macro_mw``. The ten macros then count 12.66 mW against the
+rule's 10.7 mW, the excess being the vertex caches' share of the buffers' figure and the
+banks' leakage. The workload's sign-off power on release 1.1 is 26.6 mW, the 22.46 mW of
+its power table and 4.13 mW of ``macro_mw``. Up to release 1.1 the check added 2.0 mW to
+all eight large macros and 0.02 mW to the banks on top of the views, which counted 24.6
+mW in the macros and 38.5 mW in all.
+
+Feed points of the sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off IR check feeds each net at the points of ``power.sources`` in its
+configuration, and the IR script at the feed points of each bump offset. Both are made
+by ``scripts/power_sources.py`` from the layout's DEF, with the columns and rows of the
+array counted from two pitches below the offset and VDD where their sum is even. Each
+rail is fed at its own worst offset of the IR script's sweep on the sign-off load, which
+is every instance's power from the sign-off power table with ``macro_mw`` added to each
+macro, at 1.0 times and against the locked 2.4%. ``make ir-feed-sources`` runs that
+sweep and writes both lines into the configuration, and ``make ir-feed-check``, one of
+the project's own checks, runs it again and fails when either rail's committed points
+are not those of its worst offset. The sweep also predicts the sign-off figure before
+the sign-off runs. On release 1.1 VDD peaks at offset (35, 55 um) and VSS at (45, 5 um)
+(run 12).
 
 Sizing
 ------

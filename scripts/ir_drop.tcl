@@ -1,23 +1,19 @@
-# usage: IR_DESIGN=ODB IR_LOAD=functional|shift|bist IR_RESULTS=FOLDER [IR_VCD=DUMP IR_WINDOW="BEGIN END"]
-#        [IR_POWER_TABLE=instances.tsv] [IR_BIST_MACRO=INSTANCE] $(PNR_RUN) scripts/ir_drop.tcl
-# The functional load needs the workload's dump for the SRAMs' access rates, and for the
-# cells' activity unless the sign-off power run's table is given. The bist load takes both
-# from a memory BIST run's dump over the march of IR_BIST_MACRO, the macro under test.
+# usage: IR_DESIGN=ODB IR_LOAD=functional|shift|bist|signoff IR_RESULTS=FOLDER IR_SOURCES=FOLDER
+#        [IR_VCD=DUMP IR_WINDOW="BEGIN END"] [IR_POWER_TABLE=instances.tsv] [IR_BIST_MACRO=INSTANCE]
+#        [IR_CONFIG=signoff/xfb.toml] $(PNR_RUN) scripts/ir_drop.tcl
+# IR_SOURCES holds the bump feeds of every offset, written by scripts/power_sources.py from
+# the design's DEF. The functional load needs the workload's dump for the SRAMs' access
+# rates, and for the cells' activity unless the sign-off power run's table is given. The
+# bist load takes both from a memory BIST run's dump over the march of IR_BIST_MACRO, the
+# macro under test. The signoff load is the sign-off's own: every instance from its power
+# table, macro_mw of IR_CONFIG on each macro, and the configuration's limit at 1.0 times.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set load $::env(IR_LOAD)
 set results $::env(IR_RESULTS)
+set sources_dir $::env(IR_SOURCES)
 set supply 0.7
 set limit_pct 3.0
 set load_scale 1.25
-set bump_pitch 50.0
-# Offsets (x, y) and (x + 50, y + 50) put bumps of the same rails on the same sites, so x
-# sweeps half the rail pattern's period and y all of it, in 5 um steps.
-set offsets_x {}
-set offsets_y {}
-for {set step 0} {$step < 20} {incr step} {
-    if {$step < 10} { lappend offsets_x [expr {5 * $step}] }
-    lappend offsets_y [expr {5 * $step}]
-}
 set sram_access_mw 4.0
 set sram_shift_mw 1.0
 set_thread_count 4
@@ -29,7 +25,6 @@ source scripts/views.tcl
 read_views TT
 read_db $::env(IR_DESIGN)
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # Wires take the platform's RC for switching power. The grid's sheet and via resistances
 # are the ASAP7 figures that the sign-off IR check also solves with, in ohms per square
@@ -63,6 +58,25 @@ proc load_parasitics {} {
     return "wires estimated from placement"
 }
 
+# the sign-off power run's table: total watts of each instance
+proc read_power_table {path} {
+    set table [open $path]
+    set header [gets $table]
+    if {$header ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"} {
+        error "ir-drop: unexpected header in $path: $header"
+    }
+    set power [dict create]
+    while {[gets $table line] >= 0} {
+        set fields [split $line \t]
+        if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 5]]} {
+            error "ir-drop: unparsed line in $path: $line"
+        }
+        dict set power [lindex $fields 0] [lindex $fields 5]
+    }
+    close $table
+    return $power
+}
+
 # power of every instance, in watts, before scaling
 set power [dict create]
 set sram_power [dict create]
@@ -78,19 +92,7 @@ if {$load in {functional bist}} {
     read_vcd -scope $scope -begin_time $window_begin -end_time $window_end -nets $::env(IR_VCD)
 
     if {$load eq "functional" && [info exists ::env(IR_POWER_TABLE)] && $::env(IR_POWER_TABLE) ne ""} {
-        set table [open $::env(IR_POWER_TABLE)]
-        set header [gets $table]
-        if {$header ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"} {
-            error "ir-drop: unexpected header in $::env(IR_POWER_TABLE): $header"
-        }
-        while {[gets $table line] >= 0} {
-            set fields [split $line \t]
-            if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 5]]} {
-                error "ir-drop: unparsed line in $::env(IR_POWER_TABLE): $line"
-            }
-            dict set power [lindex $fields 0] [lindex $fields 5]
-        }
-        close $table
+        set power [read_power_table $::env(IR_POWER_TABLE)]
         set cell_source "cells from $::env(IR_POWER_TABLE)"
     } else {
         set wires [load_parasitics]
@@ -142,8 +144,32 @@ if {$load in {functional bist}} {
     foreach sram $srams {
         dict set sram_power [plain $sram] [expr {$sram_shift_mw * 1e-3}]
     }
+} elseif {$load eq "signoff"} {
+    if {![info exists ::env(IR_POWER_TABLE)] || ![file isfile $::env(IR_POWER_TABLE)]} {
+        error "ir-drop: the signoff load needs the sign-off power run's table as IR_POWER_TABLE"
+    }
+    set config $::env(IR_CONFIG)
+    set macro_mw [dict create]
+    foreach line [split [exec python3 scripts/power_sources.py settings $config] \n] {
+        switch [lindex $line 0] {
+            limit_pct { set limit_pct [lindex $line 1] }
+            macro_mw { dict set macro_mw [lindex $line 1] [lindex $line 2] }
+            default { error "ir-drop: unread setting of $config: $line" }
+        }
+    }
+    set load_scale 1.0
+    set power [read_power_table $::env(IR_POWER_TABLE)]
+    # as the sign-off charges them: each macro's own view, plus macro_mw of its type
+    foreach sram $srams {
+        set master [[[$block findInst $sram] getMaster] getName]
+        if {![dict exists $power [plain $sram]]} { error "ir-drop: no power of $sram in the table" }
+        set added [expr {[dict exists $macro_mw $master] ? [dict get $macro_mw $master] : 0.0}]
+        dict set sram_power [plain $sram] [expr {[dict get $power [plain $sram]] + 1e-3 * $added}]
+    }
+    set cell_source "every instance from $::env(IR_POWER_TABLE), macro_mw of $config\
+        ([join [lmap {name value} $macro_mw {format "%s %s mW" $name $value}] {, }])"
 } else {
-    error "ir-drop: IR_LOAD is functional, shift or bist, not $load"
+    error "ir-drop: IR_LOAD is functional, shift, bist or signoff, not $load"
 }
 
 # cells from the timer unless the table gave them, SRAMs as above, all times the margin
@@ -177,58 +203,22 @@ puts [format "ir-drop: %s load, %s, %d SRAMs %.2f mW, %.2f mW in all at %.2f tim
     $load $cell_source [llength $srams] [expr {1e3 * $sram_total}] [expr {1e3 * $total}] $load_scale]
 write_rail_currents $load $total
 
-# M9 straps of each net
-foreach net {VDD VSS} {
-    set straps($net) {}
-    foreach swire [[$block findNet $net] getSWires] {
-        foreach box [$swire getWires] {
-            if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-                lappend straps($net) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-    }
-    if {![llength $straps($net)]} { error "ir-drop: $net has no M9 strap" }
-}
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0
 
-# Bumps alternate in a checkerboard. Each lands on a square pad over the die and feeds
-# every M9 strap of its net under the pad, at points along the strap.
-set bump_pad 20.0
-set feed_step 2.0
-proc write_sources {path net offset_x offset_y} {
-    set die [$::block getDieArea]
-    set width [expr {double([$die xMax]) / $::dbu}]
-    set height [expr {double([$die yMax]) / $::dbu}]
-    set channel [open $path w]
-    set count 0
-    for {set column -2} {$offset_x + $column * $::bump_pitch <= $width} {incr column} {
-        for {set row -2} {$offset_y + $row * $::bump_pitch <= $height} {incr row} {
-            set x [expr {$offset_x + $column * $::bump_pitch}]
-            set y [expr {$offset_y + $row * $::bump_pitch}]
-            if {$x < 0 || $y < 0 || $x > $width || $y > $height} continue
-            if {(($column + $row) % 2 == 0) != ($net eq "VDD")} continue
-            set half [expr {$::bump_pad / 2}]
-            set fed 0
-            foreach strap $::straps($net) {
-                lassign $strap x0 y0 x1 y1
-                set strap_x [expr {($x0 + $x1) / 2.0 / $::dbu}]
-                set strap_width [expr {double($x1 - $x0) / $::dbu}]
-                if {abs($strap_x - $x) > $half + $strap_width / 2} continue
-                set low [expr {max($y - $half, double($y0) / $::dbu)}]
-                set high [expr {min($y + $half, double($y1) / $::dbu)}]
-                for {set along $low} {$along <= $high} {set along [expr {$along + $::feed_step}]} {
-                    puts $channel [format "%.3f, %.3f, %.3f, %.3f" $strap_x $along $strap_width \
-                        [expr {$net eq "VDD" ? $::supply : 0.0}]]
-                    set fed 1
-                }
-            }
-            incr count $fed
-        }
-    }
-    close $channel
-    return $count
+# feeds of every offset, in the generator's order
+set index [open $sources_dir/offsets.csv]
+if {[gets $index] ne "net,offset_x_um,offset_y_um,bumps,points,supply_v"} {
+    error "ir-drop: unexpected header in $sources_dir/offsets.csv"
 }
+set feeds {}
+while {[gets $index line] >= 0} {
+    lassign [split $line ,] net offset_x offset_y bumps points volts
+    if {$volts != $supply} { error "ir-drop: the feeds in $sources_dir are for $volts V, not $supply V" }
+    lappend feeds [list $net $offset_x $offset_y $bumps]
+}
+close $index
+if {![llength $feeds]} { error "ir-drop: no feeds in $sources_dir/offsets.csv" }
 
 # worst drop over the instance pins of a net, from the solver's voltage file
 proc worst_drop {path net} {
@@ -256,25 +246,26 @@ puts $sweep "load,net,offset_x_um,offset_y_um,bumps,worst_drop_mv,worst_drop_pct
 set faults {}
 foreach net {VDD VSS} {
     set worst($net) {-1}
-    foreach offset_x $offsets_x {
-        foreach offset_y $offsets_y {
-            set sources $results/$load.$net.$offset_x.$offset_y.vsrc
-            set bumps [write_sources $sources $net $offset_x $offset_y]
-            # a grid that no bump pad reaches at some offset is unfed there, which fails
-            if {$bumps == 0} {
-                lappend faults [format "%s has no strap under any bump pad at offset %d, %d um" \
-                    $net $offset_x $offset_y]
-                continue
-            }
-            analyze_power_grid -net $net -vsrc $sources -voltage_file $results/$load.$net.voltage.csv
-            lassign [worst_drop $results/$load.$net.voltage.csv $net] drop where
-            set percent [expr {100.0 * $drop / $supply}]
-            puts $sweep [format "%s,%s,%d,%d,%d,%.2f,%.3f,%s" $load $net $offset_x $offset_y $bumps \
-                [expr {1e3 * $drop}] $percent $where]
-            if {$drop > [lindex $worst($net) 0]} {
-                set worst($net) [list $drop $percent $offset_x $offset_y $where]
-                keep_worst_solution $load $net
-            }
+    foreach feed $feeds {
+        lassign $feed feed_net offset_x offset_y bumps
+        if {$feed_net ne $net} continue
+        # the results keep the feeds they were solved with
+        set sources $results/$load.$net.$offset_x.$offset_y.vsrc
+        file copy -force $sources_dir/$net.$offset_x.$offset_y.vsrc $sources
+        # a grid that no bump pad reaches at some offset is unfed there, which fails
+        if {$bumps == 0} {
+            lappend faults [format "%s has no strap under any bump pad at offset %d, %d um" \
+                $net $offset_x $offset_y]
+            continue
+        }
+        analyze_power_grid -net $net -vsrc $sources -voltage_file $results/$load.$net.voltage.csv
+        lassign [worst_drop $results/$load.$net.voltage.csv $net] drop where
+        set percent [expr {100.0 * $drop / $supply}]
+        puts $sweep [format "%s,%s,%d,%d,%d,%.2f,%.3f,%s" $load $net $offset_x $offset_y $bumps \
+            [expr {1e3 * $drop}] $percent $where]
+        if {$drop > [lindex $worst($net) 0]} {
+            set worst($net) [list $drop $percent $offset_x $offset_y $where]
+            keep_worst_solution $load $net
         }
     }
     if {[lindex $worst($net) 0] < 0} {
@@ -290,6 +281,7 @@ foreach net {VDD VSS} {
     }
 }
 close $sweep
+write_worst_offsets $load [array get worst]
 
 # IR_DIAGNOSE: each net solved again at its worst offset, with every wire piece's current
 # and the grid written as a network, for scripts/ir_path.py

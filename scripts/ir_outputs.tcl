@@ -15,3 +15,16 @@ proc write_rail_currents {load watts} {
     }
     close $channel
 }
+
+# each net's worst offset, for the sign-off's feed points
+proc write_worst_offsets {load worst} {
+    set channel [open $::results/$load.worst.csv w]
+    puts $channel "load,net,offset_x_um,offset_y_um,worst_drop_mv,worst_drop_pct,instance"
+    foreach net {VDD VSS} {
+        if {![dict exists $worst $net] || [lindex [dict get $worst $net] 0] < 0} continue
+        lassign [dict get $worst $net] drop percent offset_x offset_y where
+        puts $channel [format "%s,%s,%d,%d,%.2f,%.3f,%s" $load $net $offset_x $offset_y \
+            [expr {1e3 * $drop}] $percent $where]
+    }
+    close $channel
+}

@@ -131,6 +131,13 @@ WORKLOAD_FILES = scripts/workload_probe.sv \
 
 ir-drop: ir-drop-functional ir-drop-shift ir-drop-bist
 
+# bump feeds of every offset, from the stage's DEF, for every load
+IR_SOURCES := $(IR_DIR)/$(IR_STAGE).sources
+
+$(IR_SOURCES)/offsets.csv: $(FLOW_DIR)/$(IR_STAGE).def scripts/power_sources.py
+	rm -rf $(IR_SOURCES)
+	python3 scripts/power_sources.py vsrc $< $(IR_SOURCES)
+
 $(IR_DIR)/$(IR_STAGE).window: $(CHECKS_DIR)/netlist/$(IR_STAGE).v $(CHECKS_DIR)/cells/$(IR_STAGE).v scripts/workload_probe.sv
 	@mkdir -p $(IR_DIR)
 	$(call simulation,ir-workload,BENCH,$(BENCH_TOP),$(WORKLOAD_FILES) $(call netlist_models,$(IR_STAGE)),\
@@ -140,8 +147,8 @@ $(IR_DIR)/$(IR_STAGE).window: $(CHECKS_DIR)/netlist/$(IR_STAGE).v $(CHECKS_DIR)/
 	@mv $@.new $@
 
 .PHONY: ir-drop-functional ir-drop-shift
-ir-drop-functional: $(IR_DIR)/$(IR_STAGE).window
-	@IR_DESIGN=$(FLOW_DIR)/$(IR_STAGE).odb IR_LOAD=functional IR_RESULTS=$(IR_DIR) \
+ir-drop-functional: $(IR_DIR)/$(IR_STAGE).window $(IR_SOURCES)/offsets.csv
+	@IR_DESIGN=$(FLOW_DIR)/$(IR_STAGE).odb IR_LOAD=functional IR_RESULTS=$(IR_DIR) IR_SOURCES=$(IR_SOURCES) \
 		IR_VCD=$(IR_DIR)/$(IR_STAGE).vcd IR_WINDOW="$$(cat $<)" IR_POWER_TABLE=$(IR_POWER_TABLE) \
 		python3 scripts/run_check.py $(CHECKS_DIR)/runs/ir-drop-functional.log IR-DROP 3600 -- \
 		$(PNR_RUN) scripts/ir_drop.tcl
@@ -170,17 +177,18 @@ $(IR_DIR)/$(IR_STAGE).marches: $(CHECKS_DIR)/netlist/$(IR_STAGE).v $(CHECKS_DIR)
 	@mv $@.new $@
 
 .PHONY: ir-drop-bist $(foreach entry,$(IR_BIST_MACROS),ir-drop-bist-$(firstword $(subst :, ,$(entry))))
-ir-drop-bist: $(IR_DIR)/$(IR_STAGE).marches
+ir-drop-bist: $(IR_DIR)/$(IR_STAGE).marches $(IR_SOURCES)/offsets.csv
 	@status=0; $(MAKE) --no-print-directory -k -j $(IR_BIST_JOBS) \
 		$(foreach entry,$(IR_BIST_MACROS),ir-drop-bist-$(firstword $(subst :, ,$(entry)))) || status=$$?; \
 	grep -h "^ir-drop: bist V\|^fault" $(foreach entry,$(IR_BIST_MACROS),\
 		$(CHECKS_DIR)/runs/ir-drop-bist-$(firstword $(subst :, ,$(entry))).log); exit $$status
 
-$(foreach entry,$(IR_BIST_MACROS),ir-drop-bist-$(firstword $(subst :, ,$(entry)))): ir-drop-bist-%:
+$(foreach entry,$(IR_BIST_MACROS),ir-drop-bist-$(firstword $(subst :, ,$(entry)))): ir-drop-bist-%: $(IR_SOURCES)/offsets.csv
 	@macro=$(lastword $(subst :, ,$(filter $*:%,$(IR_BIST_MACROS)))); \
 	window=$$(awk -v macro="$$macro" '$$1 == macro { print $$2, $$3 }' $(IR_DIR)/$(IR_STAGE).marches); \
 	test -n "$$window" || { echo "ir-drop: no march of $$macro in $(IR_DIR)/$(IR_STAGE).marches"; exit 1; }; \
 	IR_DESIGN=$(FLOW_DIR)/$(IR_STAGE).odb IR_LOAD=bist IR_BIST_MACRO=$$macro IR_RESULTS=$(IR_DIR)/bist-$* \
+		IR_SOURCES=$(IR_SOURCES) \
 		IR_VCD=$(IR_DIR)/$(IR_STAGE).bist.vcd IR_WINDOW="$$window" \
 		python3 scripts/run_check.py $(CHECKS_DIR)/runs/ir-drop-bist-$*.log IR-DROP 3600 -- \
 		$(PNR_RUN) scripts/ir_drop.tcl
@@ -192,13 +200,13 @@ IR_DIAGNOSE_MACRO ?= bank0
 IR_DIAGNOSE_DIR = $(IR_DIR)/diagnose-$(IR_DIAGNOSE_MACRO)
 
 .PHONY: ir-diagnose
-ir-diagnose: $(IR_DIR)/$(IR_STAGE).marches
+ir-diagnose: $(IR_DIR)/$(IR_STAGE).marches $(IR_SOURCES)/offsets.csv
 	@macro=$(lastword $(subst :, ,$(filter $(IR_DIAGNOSE_MACRO):%,$(IR_BIST_MACROS)))); \
 	window=$$(awk -v macro="$$macro" '$$1 == macro { print $$2, $$3 }' $<); \
 	test -n "$$window" || { echo "ir-diagnose: no march of $$macro in $<"; exit 1; }; \
 	rm -rf $(IR_DIAGNOSE_DIR); mkdir -p $(IR_DIAGNOSE_DIR); \
 	IR_DESIGN=$(FLOW_DIR)/$(IR_STAGE).odb IR_LOAD=bist IR_BIST_MACRO=$$macro IR_RESULTS=$(IR_DIAGNOSE_DIR) \
-		IR_VCD=$(IR_DIR)/$(IR_STAGE).bist.vcd IR_WINDOW="$$window" IR_DIAGNOSE=1 \
+		IR_SOURCES=$(IR_SOURCES) IR_VCD=$(IR_DIR)/$(IR_STAGE).bist.vcd IR_WINDOW="$$window" IR_DIAGNOSE=1 \
 		$(PNR_RUN) scripts/ir_drop.tcl > $(IR_DIAGNOSE_DIR)/ir_drop.log 2>&1; \
 	grep "^ir-drop: bist V" $(IR_DIAGNOSE_DIR)/ir_drop.log; \
 	jobs=""; for net in VDD VSS; do \
@@ -211,11 +219,40 @@ ir-diagnose: $(IR_DIR)/$(IR_STAGE).marches
 	for job in $$jobs; do wait $$job || { echo "ir-diagnose: the solution or its reading failed"; exit 1; }; done; \
 	cat $(IR_DIAGNOSE_DIR)/VDD.path.rpt $(IR_DIAGNOSE_DIR)/VSS.path.rpt
 
-ir-drop-shift: $(CHECKS_DIR)/netlist/$(IR_STAGE).v
-	@IR_DESIGN=$(FLOW_DIR)/$(IR_STAGE).odb IR_LOAD=shift IR_RESULTS=$(IR_DIR) \
+ir-drop-shift: $(CHECKS_DIR)/netlist/$(IR_STAGE).v $(IR_SOURCES)/offsets.csv
+	@IR_DESIGN=$(FLOW_DIR)/$(IR_STAGE).odb IR_LOAD=shift IR_RESULTS=$(IR_DIR) IR_SOURCES=$(IR_SOURCES) \
 		python3 scripts/run_check.py $(CHECKS_DIR)/runs/ir-drop-shift.log IR-DROP 3600 -- \
 		$(PNR_RUN) scripts/ir_drop.tcl
 	@grep "^ir-drop: shift\|^fault" $(CHECKS_DIR)/runs/ir-drop-shift.log
+
+# The sign-off's own load (its power table and macro_mw, at 1.0 times against its limit)
+# swept over the bump offsets, and the configuration's feed points of each rail against
+# that rail's worst offset. ir-feed-sources writes those points into the configuration.
+IR_CONFIG ?= signoff/$(TOP).toml
+
+define ir_signoff_sweep
+	@test -s "$(IR_POWER_TABLE)" || { echo "ir-feed: no sign-off power table, IR_POWER_TABLE is '$(IR_POWER_TABLE)'"; exit 1; }
+	@rm -f $(IR_DIR)/signoff.worst.csv
+	@IR_DESIGN=$(FLOW_DIR)/$(IR_STAGE).odb IR_LOAD=signoff IR_RESULTS=$(IR_DIR) IR_SOURCES=$(IR_SOURCES) \
+		IR_POWER_TABLE=$(IR_POWER_TABLE) IR_CONFIG=$(IR_CONFIG) \
+		python3 scripts/run_check.py $(CHECKS_DIR)/runs/ir-drop-signoff.log IR-DROP 3600 -- \
+		$(PNR_RUN) scripts/ir_drop.tcl; status=$$?; \
+	grep "^ir-drop: signoff\|^fault" $(CHECKS_DIR)/runs/ir-drop-signoff.log; \
+	echo $$status > $(IR_DIR)/signoff.status
+endef
+
+.PHONY: ir-feed-check ir-feed-sources
+ir-feed-check: $(IR_SOURCES)/offsets.csv
+	$(ir_signoff_sweep)
+	@python3 scripts/run_check.py $(CHECKS_DIR)/runs/ir-feed-check.log IR-FEED 300 -- \
+		python3 scripts/power_sources.py check $(FLOW_DIR)/$(IR_STAGE).def $(IR_DIR)/signoff.worst.csv $(IR_CONFIG); \
+	status=$$?; grep "^ir-feed" $(CHECKS_DIR)/runs/ir-feed-check.log; \
+	test $$status -eq 0 && test "$$(cat $(IR_DIR)/signoff.status)" -eq 0
+
+ir-feed-sources: $(IR_SOURCES)/offsets.csv
+	$(ir_signoff_sweep)
+	python3 scripts/power_sources.py sources $(FLOW_DIR)/$(IR_STAGE).def --worst $(IR_DIR)/signoff.worst.csv \
+		--write $(IR_CONFIG)
 
 # bad inputs: every check must fail on its own
 CASES_DIR := $(CHECKS_DIR)/cases
@@ -243,5 +280,14 @@ check-faults-scripts:
 		SHIFT-SKEW 600 -- $(PNR_RUN) scripts/shift_skew.tcl
 	@STAND_IN=$(SCAN_CASES)/xfb.v WEAK_GRID_DATABASE=$(CASES_DIR)/weak_grid.odb $(PNR_RUN) tests/cases/ir_weak_grid.tcl \
 		> $(CASES_DIR)/weak_grid.log 2>&1 || { tail -5 $(CASES_DIR)/weak_grid.log; exit 1; }
-	@IR_DESIGN=$(CASES_DIR)/weak_grid.odb IR_LOAD=shift IR_RESULTS=$(CASES_DIR)/ir \
+	@WEAK_GRID_DATABASE=$(CASES_DIR)/weak_grid.odb WEAK_GRID_DEF=$(CASES_DIR)/weak_grid.def \
+		$(PNR_RUN) tests/cases/ir_feed/write_def.tcl > $(CASES_DIR)/weak_grid_def.log 2>&1 \
+		|| { tail -5 $(CASES_DIR)/weak_grid_def.log; exit 1; }
+	@rm -rf $(CASES_DIR)/weak_grid.sources
+	@python3 scripts/power_sources.py vsrc $(CASES_DIR)/weak_grid.def $(CASES_DIR)/weak_grid.sources > /dev/null
+	@IR_DESIGN=$(CASES_DIR)/weak_grid.odb IR_LOAD=shift IR_RESULTS=$(CASES_DIR)/ir IR_SOURCES=$(CASES_DIR)/weak_grid.sources \
 		python3 scripts/run_check.py --expect-fail $(CASES_DIR)/ir-drop.log IR-DROP 600 -- $(PNR_RUN) scripts/ir_drop.tcl
+	@python3 scripts/run_check.py --expect-fail $(CASES_DIR)/ir-feed.log IR-FEED 60 -- \
+		python3 scripts/power_sources.py check tests/cases/ir_feed/grid.def tests/cases/ir_feed/signoff.worst.csv \
+		tests/cases/ir_feed/swapped.toml
+	@grep -q "^fault: VDD: the 19 committed points are VSS's at bump offset 45, 5 um" $(CASES_DIR)/ir-feed.log
