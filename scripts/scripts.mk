@@ -291,3 +291,32 @@ check-faults-scripts:
 		python3 scripts/power_sources.py check tests/cases/ir_feed/grid.def tests/cases/ir_feed/signoff.worst.csv \
 		tests/cases/ir_feed/swapped.toml
 	@grep -q "^fault: VDD: the 19 committed points are VSS's at bump offset 45, 5 um" $(CASES_DIR)/ir-feed.log
+
+# Causes of the hold and repair buffers and of the workload's power, on one layout and its
+# sign-off run: the sign-off's parasitics in every mode at SS and FF, the global routes of
+# the flow's last hold repair, the stage databases and the power table. CAUSES_DATABASE may
+# name another database with the same cells, such as an ECO's.
+FLOW ?= $(BUILD)/flow
+SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+CAUSES_DATABASE ?= $(FLOW)/6_final.odb
+CAUSES_ESTIMATE_DATABASE ?= $(FLOW)/4_global_route.odb
+CAUSES_SYNTH ?= $(SYNTH_DIR)/$(TOP).v
+CAUSES_DIR = $(BUILD)/causes
+CAUSES_MODES := func shift capture bist
+CAUSES_GRADES := SS FF
+causes_run = CAUSES_TABLE=$(CAUSES_DIR)/tables/$(1).tsv $(PNR_RUN) scripts/buffer_causes.tcl \
+	> $(CAUSES_DIR)/$(1).log 2>&1 || { tail -5 $(CAUSES_DIR)/$(1).log; exit 1; }
+
+.PHONY: causes
+causes:
+	@for input in $(CAUSES_DATABASE) $(CAUSES_ESTIMATE_DATABASE) $(CAUSES_SYNTH) \
+		$(foreach grade,$(CAUSES_GRADES),$(SIGNOFF)/parasitics/$(grade).spef); do \
+		test -s $$input || { echo "causes: missing $$input"; exit 1; }; done
+	rm -rf $(CAUSES_DIR)/tables && mkdir -p $(CAUSES_DIR)/tables
+	CAUSES_STEP=netlist CAUSES_DATABASE=$(CAUSES_DATABASE) $(call causes_run,netlist)
+	for mode in $(CAUSES_MODES); do for grade in $(CAUSES_GRADES); do \
+		CAUSES_STEP=timing CAUSES_MODE=$$mode CAUSES_GRADE=$$grade CAUSES_DATABASE=$(CAUSES_DATABASE) \
+		CAUSES_SPEF=$(SIGNOFF)/parasitics/$$grade.spef $(call causes_run,timing.$$mode.$$grade); done; done
+	CAUSES_STEP=estimate CAUSES_DATABASE=$(CAUSES_ESTIMATE_DATABASE) $(call causes_run,estimate)
+	python3 scripts/buffer_causes.py --tables $(CAUSES_DIR)/tables --flow $(FLOW) --signoff $(SIGNOFF) \
+		--synth $(CAUSES_SYNTH) --out $(CAUSES_DIR)
