@@ -39,8 +39,8 @@ ci: test ci-flow check-faults check-cases
 # runs them all.
 OWN_CHECK_DIR ?= $(BUILD)/flow
 
-.PHONY: check-vt check-floorplan-final cell-parts
-own-checks: check-vt check-floorplan-final cell-parts
+.PHONY: check-vt check-floorplan-final cell-parts release-targets
+own-checks: check-vt check-floorplan-final cell-parts release-targets
 	$(MAKE) -k reset-x bist-netlist scan-chains scan-shift shift-skew ir-drop ir-feed-check CHECK_STAGE=6_final \
 		ROUTED_STAGE=6_final FLOW_DIR=$(OWN_CHECK_DIR) CHECKS_DIR=$(OWN_CHECK_DIR)/scripts \
 		IR_POWER_TABLE=$(wildcard $(BUILD)/signoff/$(TOP)/power/instances.tsv)
@@ -54,6 +54,12 @@ check-floorplan-final: $(OWN_CHECK_DIR)/6_final.odb
 cell-parts: $(OWN_CHECK_DIR)/6_final.odb
 	python3 scripts/cell_parts.py $(SYNTH_DIR)/$(TOP).v $(OWN_CHECK_DIR)/6_final.def
 
+# release 1.2's targets against release 1.1, from the sign-off run's figures
+release-targets: $(OWN_CHECK_DIR)/6_final.odb
+	cells=$$(python3 scripts/cell_parts.py $(SYNTH_DIR)/$(TOP).v $(OWN_CHECK_DIR)/6_final.def \
+		| awk '/^placed standard cells/ { print $$4 }'); test -n "$$cells" || { echo "release-targets: no cell count"; exit 1; }; \
+	python3 scripts/release_targets.py $(BUILD)/signoff/$(TOP)/report.json $$cells
+
 signoff-run: final
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1; status=$$?; tail -60 $(BUILD)/signoff.log; exit $$status
 
@@ -62,7 +68,7 @@ signoff-run: final
 signoff: final
 	$(MAKE) signoff-run; signoff_status=$$?; \
 	$(MAKE) -k own-checks > $(BUILD)/own-checks.log 2>&1; checks_status=$$?; \
-	grep -E "PASS|FAIL|passed|failed|^ir-drop: (functional|shift|bist) V|^group|^fault|SLVT|^outline|placed standard" $(BUILD)/own-checks.log; \
+	grep -E "PASS|FAIL|passed|failed|^ir-drop: (functional|shift|bist|signoff) V|^ir-feed|^release-target|^group|^fault|SLVT|^outline|placed standard" $(BUILD)/own-checks.log; \
 	echo "sign-off exit $$signoff_status, own checks exit $$checks_status"; \
 	test $$signoff_status -eq 0 && test $$checks_status -eq 0
 

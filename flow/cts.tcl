@@ -27,6 +27,120 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_sink_cluster -sink_clustering_max_diameter $clock_sink_diameter \
     {*}[expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : ""}]
 read_constraints_with_tree
+estimate_parasitics -placement
+
+# clock pins of the flops behind each mux
+proc mux_sinks {} {
+    set sinks [dict create]
+    foreach inst [$::block getInsts] {
+        set pin [$inst findITerm CLK]
+        if {$pin eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} continue
+        set iterm $pin
+        for {set depth 0} {$depth < 24} {incr depth} {
+            set net [$iterm getNet]
+            if {$net eq "NULL"} break
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set source [$driver getInst]
+            set master [[$source getMaster] getName]
+            if {[$source getName] in $::tree_muxes} {
+                dict lappend sinks [$source getName] [get_pins "[$inst getName]/CLK"]
+                break
+            } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+                set iterm [$source findITerm A]
+            } elseif {[string match ICG* $master]} {
+                set iterm [$source findITerm CLK]
+            } else {
+                break
+            }
+        }
+    }
+    return $sinks
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+    expr {$total / [llength $pins]}
+}
+
+# takes a buffer of the clock network out and joins its loads to its input's net; the
+# resizer refuses buffers on a clock's root, and the muxes stay untouched but for the pin
+proc unbuffer {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} { lappend loads $iterm }
+    }
+    foreach iterm $loads {
+        set load [$iterm getInst]
+        set kept [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $input
+        $load setDoNotTouch $kept
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+# Pads delay a net by buffers in front of all its loads while the measured arrival stays short
+# of the target, and each is sized to come nearest. A pad adds some 13 ps at SS at least, so
+# it goes again where the net comes nearer without it, and the size of the net's own driver
+# then trims what is left.
+proc pad_net {net_name measure target label} {
+    set driver [[[[ord::get_db_block] findNet $net_name] getFirstOutput] getInst]
+    set pads {}
+    set before [uplevel #0 $measure]
+
+    # a tree that came out late loses the buffer that the tree builder put in front of the
+    # net's driver, where that brings it nearer
+    set source [[[$driver findITerm A] getNet] getFirstOutput]
+    if {$before - $target > $::clock_pad_tolerance && $source ne "NULL"
+            && [string match BUF* [[[$source getInst] getMaster] getName]]} {
+        set upstream [[$source getInst] getName]
+        unbuffer $upstream
+        estimate_parasitics -placement
+        set after [uplevel #0 $measure]
+        puts [format "clock: %s at %.1f ps without %s, %.1f ps with it" $label $after $upstream $before]
+        set before $after
+    }
+    while {$target - $before > $::clock_pad_tolerance} {
+        if {[llength $pads] >= $::clock_pads_most} { error "clock: $label still short after [llength $pads] pads" }
+        set pad [get_name [insert_buffer -buffer_cell [lindex $::clock_pad_cells 0] -net [get_nets $net_name] \
+            -buffer_name ${label}_pad -net_name ${label}_padded]]
+        set best [list [expr {abs($target - $before)}] ""]
+        foreach cell $::clock_pad_cells {
+            replace_cell $pad $cell
+            estimate_parasitics -placement
+            set miss [expr {abs($target - [uplevel #0 $measure])}]
+            if {$miss < [lindex $best 0]} { set best [list $miss $cell] }
+        }
+        if {[lindex $best 1] eq ""} {
+            unbuffer $pad
+            estimate_parasitics -placement
+            break
+        }
+        lappend pads $pad
+        replace_cell $pad [lindex $best 1]
+        set net_name [get_name [get_nets -of_objects [get_pins $pad/Y]]]
+        estimate_parasitics -placement
+        set before [uplevel #0 $measure]
+    }
+    set best [list [expr {abs($target - $before)}] [[$driver getMaster] getName]]
+    foreach cell $::clock_trim_cells {
+        replace_cell [$driver getName] $cell
+        estimate_parasitics -placement
+        set miss [expr {abs($target - [uplevel #0 $measure])}]
+        if {$miss < [lindex $best 0]} { set best [list $miss $cell] }
+    }
+    replace_cell [$driver getName] [lindex $best 1]
+    estimate_parasitics -placement
+    puts [format "clock: %s at %.1f ps against %.1f after %d pads, driven by %s" $label \
+        [uplevel #0 $measure] $target [llength $pads] [lindex $best 1]]
+}
 
 proc late_arrival {pin} {
     with_output_to_variable text { report_arrival -scene slow -digits 2 $pin }
@@ -57,6 +171,28 @@ while {[tree_depth core_clk $group0_clock_mux] - [tree_depth fabric_clk $fabric_
 }
 puts [format "clock: fabric tree %.1f ps deep after %d buffers, group 0 tree %.1f ps" \
     [tree_depth fabric_clk $fabric_clock_mux] $fabric_buffers [tree_depth core_clk $group0_clock_mux]]
+
+# In capture the scan clocks reach the four muxes alike, while the trees behind them differ
+# in depth by what the core clock's way to each mux leaves over. The scan clocks are padded
+# in front of their muxes so that the groups capture together; this moves the scan clocks
+# alone. Their arrival at the mux is timed on a probe clock of the port.
+set sinks [mux_sinks]
+proc capture_arrival {group} {
+    set mux [lindex $::group_clock_muxes $group]
+    set depth [expr {[mean_arrival [dict get $::sinks $mux]] - [late_arrival [get_pins $mux/Y]]}]
+    expr {[late_arrival [get_pins $mux/B1]] + $depth}
+}
+foreach group {0 1 2 3} {
+    create_clock -name scan_probe$group -period 5000 [get_ports scan_clk$group]
+    set_propagated_clock [get_clocks scan_probe$group]
+}
+set latest 0.0
+foreach group {0 1 2 3} { set latest [expr {max($latest, [capture_arrival $group])}] }
+foreach group {0 1 2 3} {
+    pad_net [get_name [get_nets -of_objects [get_pins scan_clk${group}_buffer*/Y]]] \
+        [list capture_arrival $group] $latest scan_clk$group
+}
+foreach group {0 1 2 3} { delete_clock [get_clocks scan_probe$group] }
 
 # Each macro's gate is hung on the net of its tree whose arrival, with the gate's delay, puts
 # the macro pin a set lead ahead of the mean of the flops: the macro's inputs need 50 ps of
@@ -128,6 +264,16 @@ dict for {name entry} $macro_gates {
         $name $macro_arrival $gate [expr {$macro_arrival - $gate_arrival}] $flop_mean]
 }
 repair_clock_nets
+detailed_placement
+
+# The port budgets and the chip's partners are balanced to the released insertion delays,
+# so the functional clocks are padded at their roots, in front of the muxes, up to them as
+# this stage's estimate read them on release 1.1.
+estimate_parasitics -placement
+foreach {clock target} $clock_latency_targets {
+    pad_net [get_name [get_nets -of_objects [get_pins ${clock}_buffer*/Y]]] \
+        [list mean_clock_arrival $clock slow] $target $clock
+}
 detailed_placement
 
 # chains again, now by clock net

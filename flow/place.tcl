@@ -3,7 +3,7 @@ source flow/setup.tcl
 source flow/scan.tcl
 
 global_placement -timing_driven -routability_driven -density $place_density \
-    -pad_left 1 -pad_right 1
+    -pad_left 1 -pad_right 1 -keep_resize_below_overflow $place_keep_repair
 
 # chains by location, inside their shift groups
 set chains [stitch_scan_chains $scan_band_height 0]
@@ -22,6 +22,19 @@ buffer_ports
 foreach port $clock_ports {
     insert_buffer -buffer_cell $clock_port_buffer -net [get_nets -of_objects [get_ports $port]] \
         -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+# The scan inputs' hold in shift and capture is counted from the mean arrival of their
+# group, and the flow's estimate of these port paths read up to 15.6 ps better than the
+# extracted sign-off in release 1.1, more than the hold margin. A delay cell behind each
+# port buffer covers it; these paths have over 1 ns of setup slack.
+set block [ord::get_db_block]
+foreach port [get_ports scan_in*] {
+    set port_net [[$block findBTerm [get_name $port]] getNet]
+    foreach iterm [$port_net getITerms] {
+        set buffered [[[$iterm getInst] findITerm Y] getNet]
+        insert_buffer -buffer_cell $scan_in_delay_cell -net [get_nets [$buffered getName]] \
+            -buffer_name scan_in_delay -net_name scan_in_delayed
+    }
 }
 estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]

@@ -23,14 +23,26 @@ set synchronizer_stage_pattern {sync[^.]*\.stage}
 set clock_ports {core_clk fabric_clk scan_clk0 scan_clk1 scan_clk2 scan_clk3}
 set clock_port_buffer BUFx4_ASAP7_75t_L
 set place_density 0.62
-set max_fanout 24
+# the placer's own buffering is left out; repair after it buffers what timing needs
+set place_keep_repair 0
+set max_fanout 48
+set scan_in_delay_cell HB4xp67_ASAP7_75t_R
 
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_sink_cluster 20
-set clock_sink_diameter 40
+set clock_sink_cluster 30
+set clock_sink_diameter 50
 set fabric_clock_mux u_clock_mux_fabric.u_mux
+set group_clock_muxes {u_clock_mux_group0.u_mux u_clock_mux_group1.u_mux u_clock_mux_group2.u_mux u_clock_mux_group3.u_mux}
+set tree_muxes [concat $group_clock_muxes $fabric_clock_mux]
+set clock_pad_cells {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set clock_trim_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_pad_tolerance 2.0
+set clock_pads_most 8
+# release 1.1's mean insertion delays at SS, as the placement estimate reads them at the end
+# of the tree stage (its sign-off read 332.0 and 297.1 ps)
+set clock_latency_targets {core_clk 340.9 fabric_clk 302.4}
 set group0_clock_mux u_clock_mux_group0.u_mux
 set fabric_latency_buffer BUFx4_ASAP7_75t_L
 set fabric_latency_buffers 40
@@ -44,7 +56,11 @@ set macro_clock_wire_cost 0.5
 set setup_margin 10
 set clock_tree_hold_margin 0
 set hold_margin 10
-set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# RVT where setup slack allows; the fast RVT views lack some XOR arcs
+set vt_swap_thresholds {400 250 150 100}
+set vt_swap_floor 30
+set vt_swap_kept {XOR2x1 XOR2x2 XNOR2x1 XNOR2x2}
 
 # routing
 set route_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.1 M6 0.05 M7 0.05}
@@ -54,7 +70,7 @@ set detail_route_iterations 64
 # finish
 set view_grades {slow SS typical TT fast FF}
 set fill_cells {}
-foreach flavour {L SL} {
+foreach flavour {L SL R} {
     foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
         lappend fill_cells ${cell}_ASAP7_75t_$flavour
     }

@@ -59,3 +59,63 @@ proc repair_on_global_routes {stage script} {
     report_overflow $report
     estimate_parasitics -global_routing
 }
+
+# setup slack at the worst output pin of an instance, empty for a clock driver or a cell with
+# no timed output
+proc output_slack {inst} {
+    set worst inf
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        if {[$net getSigType] eq "CLOCK"} { return "" }
+        set slack [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_max]
+        if {$slack < $worst} { set worst $slack }
+    }
+    if {$worst == inf} { return "" }
+    return $worst
+}
+
+# LVT cells off the clock network become RVT where setup slack allows, in rounds from the most
+# slack down. Slacks are read before a round's swaps; a swapped cell whose slack then falls
+# under the floor goes back.
+proc swap_vt_by_slack {thresholds floor} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set swapped [dict create]
+    foreach threshold $thresholds {
+        set chosen {}
+        foreach inst [$block getInsts] {
+            set name [[$inst getMaster] getName]
+            if {![string match *_ASAP7_75t_L $name] || [dict exists $swapped [$inst getName]]} continue
+            set base [string range $name 0 end-12]
+            if {$base in $::vt_swap_kept} continue
+            set slow [$db findMaster [string range $name 0 end-1]R]
+            if {$slow eq "NULL"} continue
+            set slack [output_slack $inst]
+            if {$slack eq "" || $slack < $threshold} continue
+            lappend chosen [$inst getName] $name [$slow getName]
+        }
+        foreach {inst_name original slow} $chosen {
+            replace_cell $inst_name $slow
+            dict set swapped $inst_name $original
+        }
+        set reverted 0
+        for {set pass 0} {$pass < 4} {incr pass} {
+            set back {}
+            foreach {inst_name original slow} $chosen {
+                if {![dict exists $swapped $inst_name]} continue
+                set slack [output_slack [$block findInst $inst_name]]
+                if {$slack ne "" && $slack < $floor} { lappend back $inst_name }
+            }
+            if {![llength $back]} break
+            foreach inst_name $back {
+                replace_cell $inst_name [dict get $swapped $inst_name]
+                dict unset swapped $inst_name
+            }
+            incr reverted [llength $back]
+        }
+        puts [format "vt: %d cells over %s ps to RVT, %d back, %d RVT in all, worst setup %.1f ps" \
+            [expr {[llength $chosen] / 3}] $threshold $reverted [dict size $swapped] [worst_slack -max]]
+    }
+}
