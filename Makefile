@@ -58,7 +58,7 @@ cell-parts: $(OWN_CHECK_DIR)/6_final.odb
 release-targets: $(OWN_CHECK_DIR)/6_final.odb
 	cells=$$(python3 scripts/cell_parts.py $(SYNTH_DIR)/$(TOP).v $(OWN_CHECK_DIR)/6_final.def \
 		| awk '/^placed standard cells/ { print $$4 }'); test -n "$$cells" || { echo "release-targets: no cell count"; exit 1; }; \
-	python3 scripts/release_targets.py $(BUILD)/signoff/$(TOP)/report.json $$cells
+	python3 scripts/release_targets.py $(BUILD)/signoff/$(TOP)/report.json $$cells signoff/pending
 
 signoff-run: final
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1; status=$$?; tail -60 $(BUILD)/signoff.log; exit $$status

@@ -15,19 +15,3 @@ xfb,setup_slack_ns,0.058295
 xfb,synth_cells,40589
 xfb,timed_endpoints,153203
 xfb,wire_length_um,693596
-xfb_eco,bench_cycles_per_triangle,12
-xfb_eco,bench_single_stream_cycles_per_triangle,6
-xfb_eco,bench_write_latency_cycles,11
-xfb_eco,cell_area_um2,9202.14
-xfb_eco,core_area_um2,36252.2
-xfb_eco,die_area_um2,37102.7
-xfb_eco,excepted_endpoints,773
-xfb_eco,exceptions,23
-xfb_eco,hold_slack_ns,0.005683
-xfb_eco,max_delays_ns,1
-xfb_eco,period_ns,1
-xfb_eco,power_mw,38.5002
-xfb_eco,setup_slack_ns,0.058689
-xfb_eco,synth_cells,40589
-xfb_eco,timed_endpoints,153203
-xfb_eco,wire_length_um,693596

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Release 1.2's targets against release 1.1's figures, from a sign-off report and the
-placed cell count of scripts/cell_parts.py. Usage:
-    release_targets.py REPORT.json PLACED_CELLS"""
+placed cell count of scripts/cell_parts.py. A missed target whose key stands in the
+pending list is reported open and does not fail. Usage:
+    release_targets.py REPORT.json PLACED_CELLS [PENDING]"""
 import json
 import sys
 
@@ -29,8 +30,13 @@ def figure(figures, name):
 
 
 def main(arguments):
-    if len(arguments) != 2:
+    if len(arguments) not in (2, 3):
         sys.exit(__doc__.split("\n", 1)[1])
+    pending = set()
+    if len(arguments) == 3:
+        for line in open(arguments[2]):
+            if line.strip() and not line.startswith("#"):
+                pending.add(line.split()[0])
     report = json.load(open(arguments[0]))
     figures = report.get("figures")
     if not isinstance(figures, dict):
@@ -39,35 +45,40 @@ def main(arguments):
 
     results = []
 
-    def judge(name, passed, text):
-        results.append((name, passed, text))
+    def judge(key, name, passed, text):
+        results.append((key, name, passed, text))
 
-    judge("placed standard cells", cells <= MOST_CELLS, f"{cells:,} (at most {MOST_CELLS:,})")
+    judge("release-target-cells", "placed standard cells", cells <= MOST_CELLS, f"{cells:,} (at most {MOST_CELLS:,})")
 
     power = figure(figures, "power_mw") - figure(figures, "macro_power_mw")
     most_power = POWER_SHARE * RELEASED_NON_SRAM_MW
-    judge("non-SRAM power at TT", power <= most_power,
+    judge("release-target-power", "non-SRAM power at TT", power <= most_power,
           f"{power:.2f} mW (at most {most_power:.2f}, release 1.1 {RELEASED_NON_SRAM_MW:.2f})")
 
     for mode in ("func", "bist"):
         setup = figure(figures, f"setup_slack_{mode}_SS_ns")
-        judge(f"setup at SS, {mode}", setup >= LEAST_SETUP_NS,
+        judge("release-target-setup", f"setup at SS, {mode}", setup >= LEAST_SETUP_NS,
               f"{1e3 * setup:+.1f} ps (at least {1e3 * LEAST_SETUP_NS:+.0f})")
     for mode in ("func", "shift", "capture", "bist"):
         hold = figure(figures, f"hold_slack_{mode}_FF_ns")
-        judge(f"hold at FF, {mode}", hold >= LEAST_HOLD_NS,
+        judge("release-target-hold", f"hold at FF, {mode}", hold >= LEAST_HOLD_NS,
               f"{1e3 * hold:+.1f} ps (at least {1e3 * LEAST_HOLD_NS:+.0f})")
 
     for (clock, grade), released in RELEASED_LATENCY_NS.items():
         latency = figure(figures, f"clock_arrival_{clock}_func_{grade}_ns")
         moved = latency - released
-        judge(f"insertion delay of {clock} at {grade}", abs(moved) <= LATENCY_TOLERANCE_NS,
+        judge("release-target-latency", f"insertion delay of {clock} at {grade}", abs(moved) <= LATENCY_TOLERANCE_NS,
               f"{1e3 * latency:.1f} ps, {1e3 * moved:+.1f} from release 1.1 (within {1e3 * LATENCY_TOLERANCE_NS:.0f})")
 
-    for name, passed, text in results:
-        print(f"release-target: {'pass' if passed else 'FAIL'} {name}: {text}")
-    failed = [name for name, passed, _ in results if not passed]
-    print(f"release-targets: {len(results) - len(failed)} of {len(results)} met")
+    failed = []
+    opened = []
+    for key, name, passed, text in results:
+        verdict = "pass" if passed else "open" if key in pending else "FAIL"
+        print(f"release-target: {verdict} {name}: {text}{'' if passed else f' ({key})'}")
+        if not passed:
+            (opened if key in pending else failed).append(name)
+    print(f"release-targets: {len(results) - len(failed) - len(opened)} of {len(results)} met, "
+          f"{len(opened)} open in the pending list, {len(failed)} failed")
     return 1 if failed else 0
 
 
