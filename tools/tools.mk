@@ -17,7 +17,7 @@ PICTURE_RUN := QT_QPA_PLATFORM=offscreen openroad -exit
 PNR_CTS_OPTIONS := -max_skew 40
 
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-SS_LIBS := $(foreach flavour,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
+SS_LIBS := $(foreach flavour,LVT SLVT RVT,$(LIB_DIR)/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavour)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_AO_$(flavour)_SS_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_OA_$(flavour)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib) \
 	$(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeram_32x46.lib
