@@ -21,8 +21,9 @@ Rows CG-1 to CG-6 come from the review of the one change after RTL freeze, the S
 clock gating (*Bunbury-XFB specification*, section Change after freeze). Rows EC-1 to
 EC-4 come from the review of ECO 1, the grid over the descriptor banks (*Bunbury-XFB
 specification*, section Change after release 1.0), which was reviewed in its first,
-block-wide form. Figures of layout runs name the run, and the runs are listed in the
-table of runs.
+block-wide form. Rows AR-1 to AR-9 come from the review of the area and power recovery
+of release 1.2 (*Bunbury-XFB specification*, section Change after release 1.1). Figures
+of layout runs name the run, and the runs are listed in the table of runs.
 
 .. list-table::
    :header-rows: 1
@@ -357,4 +358,73 @@ table of runs.
        1.0's, and the integration notes say so.
      - ``make handoff`` on the ECO's database; *Bunbury-XFB integration notes*, section
        Views
-
+   * - AR-1
+     - The sign-off's feed points came from a second bump generator that counted rows from
+       offset - 150 um, where the IR script counts from - 100 um with the same parity test,
+       so VDD and VSS were swapped: the configured (0, 75 um) was the sweep's (0, 25 um),
+       never its worst, and one offset cannot be the worst of both rails.
+     - serious
+     - ``scripts/power_sources.py`` lays out the bumps for both checks. The sign-off feeds
+       each rail at its own worst offset of a sweep on the sign-off's own load, and
+       ``make ir-feed-check`` fails when the committed points are not that layout's worst
+       (seen failing on swapped rails, ``make check-faults``). Release 1.1 was measured
+       this way first: 1.677% and 1.946% against 2.4%.
+     - run records 12 and 15; ``make ir-feed-check``; sign-off ``ir``
+   * - AR-2
+     - The sign-off load added 2.0 mW to the view of each of the eight large macros, 24.6 mW
+       in the macros against the rule's 10.7 mW, so its 55 mA at 1.0 times was 1.25 times
+       the IR script's 43.9 mA at 1.25 times.
+     - serious
+     - ``macro_mw`` tops each large macro up to its rule figure (0.516 mW, release 1.1's
+       largest shortfall), with the arithmetic in the specification's section SRAM power
+       in the sign-off. The IR script also sweeps the sign-off's per-instance load
+       (``IR_LOAD=signoff``), which predicted release 1.1's sign-off figures within 0.18
+       points.
+     - run record 12; sign-off ``power`` and ``ir``
+   * - AR-3
+     - The plan named the hold repair margin as a lever, but the flow's further 10 ps is
+       what release 1.1 lost between its own estimate and the extracted sign-off.
+     - serious
+     - Dropped as a lever. Run 13 measured the flow's hold estimate against the sign-off
+       for the worst paths (func +4.1 ps at worst, one shift path +14.2 ps, scan input
+       port paths up to +15.6 ps). The margin stays 10 ps, and the 16 scan input port
+       paths get a delay cell each.
+     - run records 13 and 14; sign-off ``slack``
+   * - AR-4
+     - Rebuilding the trees for power moves the insertion delays to which the port budgets
+       and the chip's partners are balanced, so release 1.2 would not drop in.
+     - serious
+     - The flow pads the functional clocks at their roots up to release 1.1's mean
+       arrival, and takes out the buffer in front of the port buffer of a tree that came
+       out late. The scan clocks move, and the integration notes give their new figures.
+     - ``make release-targets`` against the sign-off's clock figures; run record 15
+   * - AR-5
+     - The plan's parts summed to 51,881, not 51,929: the scan output gates were left out.
+     - minor
+     - Listed.
+     - ``scripts/cell_parts.py``
+   * - AR-6
+     - A hold buffer on a shift path between groups would be a chain fault, not a class.
+     - minor
+     - Counted as such: none on release 1.1.
+     - run record 13; ``make scan-chains``
+   * - AR-7
+     - The four group trees were not balanced in capture: groups 2 and 3 came 27 ps after
+       groups 0 and 1 at SS, on top of 28 ps of cross-group hold uncertainty.
+     - minor
+     - The scan clocks are padded in front of their muxes until the groups capture
+       together; this moves only the scan clocks.
+     - run records 13 to 15; sign-off clock figures in capture
+   * - AR-8
+     - RVT cells were in the flow's don't-use list, and SLVT was 2.2% of cells.
+     - minor
+     - Cells with setup slack become RVT before hold repair. Run 13 found that cell
+       leakage is only 0.09 mW of release 1.1's 1.38 mW, so the gain is in internal power
+       and in hold buffers, not in leakage.
+     - run records 13 to 15; ``scripts/count_vt.py``
+   * - AR-9
+     - A new grid could move the M9 straps, to which the chip's bump pads connect.
+     - minor
+     - ECO 1's two M8 straps are part of the floorplan's grid script, and M9 is as
+       released.
+     - run record 15 (M9 compared in the DEF)

@@ -12,10 +12,9 @@ in *Bunbury-XFB specification*.
 Views
 =====
 
-``make handoff`` builds every view from the release 1.1 database, that of ECO 1, into
-``build/handoff/``, after ``make signoff`` (or ``make eco-final`` and ``make
-own-checks``). Figures in these notes come from run 11, the release 1.1 run, whose
-figures equal those of run 10.
+``make handoff`` builds every view from the release 1.2 database into
+``build/handoff/``, after ``make signoff`` (or ``make final`` and ``make own-checks``).
+Figures in these notes come from run 15, the release 1.2 run.
 
 .. list-table::
    :header-rows: 1
@@ -58,6 +57,22 @@ figures equal those of run 10.
        turn under memory BIST, at 1.25 times
    * - ``MANIFEST``
      - every file with its size
+
+Release 1.2
+-----------
+
+Release 1.2 is a new implementation of release 1.1's RTL, from synthesis onward, with
+ECO 1's grid over the descriptor banks in its power grid. It places 47,731 standard
+cells instead of 51,929, most of them RVT, and draws less power outside the SRAMs. The
+outline, every pin with its layer and rectangle, the pin order, the M9 straps and the
+mean insertion delays of ``core_clk`` and ``fabric_clk`` (below) equal release 1.1's,
+so a copy drops in its place and the chip's balance of the functional clocks stands.
+The LEF is release 1.1's but for two obstruction layers, RVTN and RVTP over the whole
+outline, as for LVTN and LVTP. Everything else is new and replaces release 1.1's: the GDS, the netlist, the
+chain table, the SPEF, the Liberty views and the resolved constraints. The scan clocks'
+insertion delays moved, because the four groups are now balanced in capture: the
+tester's scan clocks, whose ports have 40% of the shift period, see the new figures
+below.
 
 Release 1.1
 -----------
@@ -116,7 +131,11 @@ Clocks
        arrival at the block's ports must lie within 20 ps of each other.
 
 Insertion delay from each clock port to the block's registers, the mean over the
-registers, after the clock trees, from the sign-off timing run of run 11:
+registers, after the clock trees, from the sign-off timing run of run 15. The
+functional clocks are within 2.5 ps of release 1.1's (332.0 / 247.4 / 199.7 ps and
+297.1 / 218.3 / 172.2 ps). The scan clocks are new: they are padded so that the four
+groups capture together, where release 1.1 read 285.0 to 311.7 ps at SS. Shift reads
+the same figures within 0.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -127,34 +146,34 @@ registers, after the clock trees, from the sign-off timing run of run 11:
      - TT
      - FF
    * - ``core_clk`` (``func``, ``bist``)
-     - 332.0 ps
-     - 247.4 ps
-     - 199.7 ps
+     - 334.5 ps
+     - 248.1 ps
+     - 199.8 ps
    * - ``fabric_clk`` (``func``, ``bist``)
-     - 297.1 ps
-     - 218.3 ps
-     - 172.2 ps
+     - 296.2 ps
+     - 217.7 ps
+     - 171.5 ps
    * - ``scan_clk0`` (``shift``, ``capture``)
-     - 285.0 ps
-     - 209.6 ps
-     - 166.3 ps
+     - 311.9 ps
+     - 225.8 ps
+     - 177.1 ps
    * - ``scan_clk1``
-     - 288.0 ps
-     - 212.5 ps
-     - 169.7 ps
+     - 316.3 ps
+     - 232.5 ps
+     - 185.3 ps
    * - ``scan_clk2``
-     - 303.7 ps
-     - 229.6 ps
-     - 187.3 ps
+     - 310.0 ps
+     - 230.4 ps
+     - 185.6 ps
    * - ``scan_clk3``
-     - 311.7 ps
-     - 235.8 ps
-     - 192.4 ps
+     - 311.8 ps
+     - 232.6 ps
+     - 187.6 ps
 
 All eight copies share these figures, so the chip balances its eight ``core_clk`` and
-``fabric_clk`` branches to the same arrival at the pins. Each SRAM macro is clocked 35
-to 79 ps ahead of its unit's registers at SS through its own clock gate, inside these
-figures (the flow's report of run 08, on the wires that release 1.1 keeps).
+``fabric_clk`` branches to the same arrival at the pins. Each SRAM macro is clocked 31.5
+to 69.2 ps ahead of the mean of the ``core_clk`` registers at SS through its own clock
+gate, inside these figures (the flow's estimate at the clock tree stage of run 15).
 
 The four scan clock pins stand beside the block's clock muxes on the west edge. They
 are separate chip routes, so they must be routed as matched nets from one source to
@@ -291,34 +310,39 @@ its 3%.
    :header-rows: 1
    :widths: 46 27 27
 
-   * - load, run 11
+   * - load, run 15
      - current per rail
      - worst drop, VDD / VSS
-   * - functional long-strip workload at TT (sign-off), 1.0 times, bumps at (0, 75 um)
-     - 38.5 mW, 55 mA
-     - 1.33% / 1.20% (limit 2.4%)
+   * - functional long-strip workload at TT (sign-off), 1.0 times, each rail at its worst
+       offset (VDD 35, 55 um; VSS 45, 5 um)
+     - 25.75 mW, 36.8 mA
+     - 1.638% / 1.888% (limit 2.4%)
    * - functional workload, 1.25 times (project's check)
-     - 43.9 mA
-     - 2.28% / 2.44% (limit 3%)
+     - 29.58 mW, 42.3 mA
+     - 2.21% / 2.37% (limit 3%)
    * - shift load, 1.25 times (project's check)
-     - 36.3 mA
-     - 1.33% / 1.26% (limit 3%)
+     - see ``ir_drop.csv``
+     - 1.31% / 1.24% (limit 3%)
    * - memory BIST of a descriptor bank, 1.25 times
-     - about 29 mA
-     - 2.70% / 2.59% at bank 0 (limit 3%)
+     - see ``ir_bist.csv``
+     - 2.68% / 2.56% at bank 0, 2.53% / 2.48% at bank 1 (limit 3%)
    * - memory BIST of a primitive buffer, 1.25 times
-     - about 29 mA
-     - 1.74% to 2.12% / 1.83% to 2.28% (limit 3%)
+     - see ``ir_bist.csv``
+     - 1.70% to 2.11% / 1.79% to 2.27% (limit 3%)
    * - memory BIST of a vertex cache, 1.25 times
-     - about 28 mA
-     - 1.74% to 2.31% / 1.82% to 2.36% (limit 3%)
+     - see ``ir_bist.csv``
+     - 1.70% to 2.26% / 1.79% to 2.32% (limit 3%)
 
 The SRAMs count as the requirement's 4 mW at an access in every cycle, scaled by the
 access rate: 50% for the primitive buffers, 16.5% for the vertex caches and 0.3% to
 0.4% for the descriptor banks in the functional workload, 1 mW each in shift, and 4
 mW for the macro under BIST, whose march clocks it in every cycle while the others are
 idle. The BIST load takes the cells' activity from a BIST run on the final netlist over
-that march. The sign-off power check adds 2.0 mW per large macro and 0.02 mW per bank to
-what the macros' views charge for their gated clocks. The project's check gives its own current
+that march. Since release 1.2 the sign-off power check counts each macro by the same rule,
+as nearly as one figure per macro type allows: each large macro gets 0.516 mW on top of
+what its view charges for its gated clock, so that none counts less than its rule
+figure, and the banks, whose views exceed theirs, get nothing (*Bunbury-XFB
+specification*, section SRAM power in the sign-off). The sign-off feeds each rail at its
+own worst bump offset of the project's sweep on the sign-off load. The project's check gives its own current
 per rail in ``ir_drop.csv``, counted from its own sum of cell and SRAM power, which is
 why it differs from the sign-off power run's total.

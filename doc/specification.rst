@@ -569,10 +569,20 @@ Clock structure
 ---------------
 
 The core clock enters at the west edge, passes its group mux there and feeds one tree
-per group. The four trees are balanced to each other for functional and capture
-timing. Within each group the skew in shift must stay within 80 ps, including the
-fabric tree against group 0's core tree. The scan clock ports sit beside their muxes,
-so the four scan clocks reach the trees with matched delay and capture stays aligned.
+per group. The tree builder balances the four trees for functional timing, partly with
+buffers in front of the muxes of groups 0 and 1, which the scan clocks do not pass. The
+scan clock ports sit beside their muxes, so since release 1.2 each scan clock is padded
+in front of its mux until its group's mean arrival in capture meets the latest group's,
+which moves the scan clocks alone. Within each group the skew in shift must stay within
+80 ps, including the fabric tree against group 0's core tree.
+
+The port budgets count from the mean arrival at the registers, and the chip balances
+its partners to the insertion delays in the integration notes. Release 1.2 keeps the
+mean insertion delay of ``core_clk`` and ``fabric_clk`` within 5 ps of release 1.1's
+at SS, TT and FF. After the tree is built, each functional clock is padded at its root,
+in front of the muxes, up to release 1.1's mean arrival at SS as the flow's placement
+estimate reads it at that stage (340.9 and 302.4 ps, for 332.0 and 297.1 ps at
+sign-off), and a tree that came out late loses the buffer in front of its port buffer.
 
 Each SRAM macro is clocked through its own clock gate (``ICGx4``), which stands beside
 the macro's clock pin. The gate is enabled by the macro's chip enable after the BIST
@@ -598,7 +608,7 @@ Implementation targets
    * - signal routing
      - M1 to M7
    * - threshold voltage
-     - LVT free, SLVT at most 25% of instances
+     - LVT and RVT free, SLVT at most 25% of instances; cells with setup slack are RVT
    * - scan
      - 16 chains, four per group, lengths within 5%
    * - static IR drop
@@ -830,7 +840,10 @@ sweep and writes both lines into the configuration, and ``make ir-feed-check``, 
 the project's own checks, runs it again and fails when either rail's committed points
 are not those of its worst offset. The sweep also predicts the sign-off figure before
 the sign-off runs. On release 1.1 VDD peaks at offset (35, 55 um) and VSS at (45, 5 um)
-(run 12).
+(run 12), and so they do on release 1.2, where the sweep predicted 1.80% and 1.93% and
+the sign-off read 1.638% on VDD and 1.888% on VSS (run 15). Release 1.2's views charge
+the primitive buffers 1.496 to 1.614 mW, so the largest shortfall is 0.504 mW and
+release 1.1's 0.516 mW still keeps every macro at or above its rule figure.
 
 Sizing
 ------
@@ -843,34 +856,44 @@ keeps the W channel busy only 52% of the time, which misses the rate, and two en
 are the fewest that keep it busy every cycle.
 
 The plan's estimate was about 48,000 placed instances. The frozen RTL with two entries
-gives 51,929 placed standard cells in run 07, and that count replaces the estimate. Its
-parts, from ``scripts/cell_parts.py`` on the final DEF, are listed below (taps, fill and
-decaps left out).
+gave 51,929 placed standard cells in releases 1.0 and 1.1. Release 1.2 is a new
+implementation of the same RTL that takes out buffers which serve no function
+(`Change after release 1.1: area and power recovery`_), and places 47,731. The parts,
+from ``scripts/cell_parts.py`` on the final DEF, are listed below (taps, fill and decaps
+left out). The plan's parts summed to 51,881, because they left out the 48 scan output
+gates and other cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20
+   :widths: 50 18 18
 
    * - part
-     - cells (run 07)
+     - release 1.1 (run 11)
+     - release 1.2 (run 15)
    * - cells of the synthesized netlist, scan flops swapped in place
      - 40,428
-   * - hold buffers
+     - 40,573
+   * - hold buffers, and the 16 scan input delay cells in release 1.2
      - 4,634
+     - 2,821
    * - clock trees, clock port and fabric latency buffers
      - 1,500
+     - 1,314
    * - port buffers
+     - 719
      - 719
    * - fanout, slew and setup repair buffers
      - 4,600
-   * - scan output gates and other cells
+     - 2,251
+   * - scan output gates, clock pads and other cells
      - 48
+     - 53
    * - placed standard cells
      - 51,929
+     - 47,731
 
-Synthesis reports 40,589 cells in run 07. Of these, 161 do not reach the layout under
-their own names (removed by repair or renamed), and the layout adds 11,501 cells, about
-28% of the synthesized count.
+Synthesis reports 40,589 cells. In release 1.2, 145 more of them reach the layout under
+their own names than in release 1.1, because repair remaps and removes fewer.
 
 RTL freeze
 ----------
@@ -954,10 +977,10 @@ grid's own vias to every M7 and M9 strap of the same net that they cross. The ne
 strap lies over the top end of each bank's M7 VSS strap, which is then fed from both
 ends, and the new pair doubles M8 beside the banks. M8 carries no signal wire, so no
 cell, pin or signal wire changes. The RTL and the layout scripts of release 1.0 are
-unchanged, so make still rebuilds its database, and the ECO is a script on that
-database (``eco/grid.tcl``, ``make eco-final``). The ECO's database is release 1.1. On
-it BIST on bank 0 reads 2.70% on VDD and 2.59% on VSS (run 10). Its own tests are a
-patch in ``eco/`` that make applies to a copy of the bench and the macro models.
+unchanged, so their commit still rebuilds its database, and the ECO was a script on
+that database. The ECO's database is release 1.1. On it BIST on bank 0 reads 2.70% on
+VDD and 2.59% on VSS (run 10). Since release 1.2 the pair is drawn by the floorplan's
+grid script, and the ECO's tests are part of the bench.
 
 M8 couples to the signal and clock wires on M7 below it, so the new straps move timing
 by fractions of a picosecond. The same pair in every pitch over the whole block took up
@@ -965,6 +988,42 @@ to 2.9 ps of setup slack. Over the banks alone it still takes 0.15 to 0.93 ps of
 in nine of the twelve pairs of mode and corner and 0.24 to 0.81 ps of hold in four, and
 the worst hold falls from +6.0 to +5.7 ps (run 10). A metal-only change cannot win
 that back.
+
+Change after release 1.1: area and power recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is a new implementation of the frozen RTL from synthesis onward. The
+function, every port, the outline, the pins with their layers and places, the M9
+straps and the functional clocks' insertion delays stay as in release 1.1, so a copy
+drops into the chip in its place. ECO 1's grid over the descriptor banks is part of the
+floorplan, and ECO 1's tests are part of the bench. Run 13 classed release 1.1's buffers
+and power by cause before any setting changed, and run 14 records each attempt.
+
+The flow changes follow those classes:
+
+- Cells off the clock network become RVT where their setup slack allows, after setup
+  repair and before hold repair, in rounds from 400 ps of slack down to 100 ps, with a
+  30 ps floor under which a swapped cell goes back. The slower cells at FF need fewer
+  hold buffers, and hold repair uses RVT delay cells. ``XOR2`` and ``XNOR2`` stay LVT,
+  because the fast RVT views lack some of their arcs.
+- Timing-driven placement keeps none of its own buffers, and the repair after port
+  buffering works to a fanout limit of 48 instead of 24.
+- The clock trees take sink clusters of 30 flops within 50 um instead of 20 within
+  40 um.
+- The scan clocks are padded in front of their muxes so that the four groups capture
+  together, and the functional clocks are padded at their roots to release 1.1's
+  insertion delays (`Clock structure`_).
+- Each scan input port gets an RVT delay cell behind its port buffer, because the
+  flow's hold estimate of these paths read up to 15.6 ps better than the extracted
+  sign-off, more than the 10 ps hold margin, which stays as it was.
+
+Release 1.2's targets, checked by ``make release-targets`` against the sign-off run's
+figures (release 1.1's figures in parentheses): at most 48,000 placed standard cells
+(51,929); power outside the SRAMs at least 10% below release 1.1's 13.93 mW on the same
+workload, that is at most 12.54 mW; setup at SS in func and bist at least +40 ps
+(+58.7 ps); hold at FF in every mode at least +5 ps (+5.7 ps); and the mean insertion
+delays of ``core_clk`` and ``fabric_clk`` at SS, TT and FF within 5 ps of the
+integration notes' table. The static IR targets are those of `IR drop`_.
 
 Protocol model
 ==============

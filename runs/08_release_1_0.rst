@@ -19,7 +19,7 @@ check compared them with ``runs/signoff.csv``.
   N/A   faults       no [[fault]] is listed for this run
   SIGNOFF PASS xfb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-.. image:: images/final.png
+.. image:: images/run11_final.png
 
 Figures
 -------

@@ -27,7 +27,7 @@ equal those of runs 08 and 10; the record check compared them with ``runs/signof
   PASS  record       18 of 18 items passed
   SIGNOFF PASS xfb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-.. image:: images/final.png
+.. image:: images/run11_final.png
 
 Figures
 -------

@@ -130,3 +130,43 @@ area without taps and fill.
      - 0 router, 0 deck
      - 9,202
      - `11_release_1_1.rst`
+   * - 12
+     - ``03f6805``
+     - the IR sign-off fed at each rail's worst offset with the SRAM rule's accounting, on the release 1.1 database, ``ir`` only, PASS (1.677% / 1.946%)
+     - see 11
+     - see 11
+     - see 11
+     - see 11
+     - see 11
+     - see 11
+     - `12_ir_signoff_release_1_1.rst`
+   * - 13
+     - ``7534207``
+     - causes of release 1.1's hold and repair buffers and power, analysis only
+     - see 11
+     - see 11
+     - see 11
+     - see 11
+     - see 11
+     - see 11
+     - `13_buffer_causes.rst`
+   * - 14
+     - ``04ed2f9`` and work trees
+     - recovery attempts A to F, flow reports and ``power`` runs; D also timing and decks
+     - +34.0 to +45.2 (flow); D +45.6
+     - 0
+     - D +3.9
+     - none
+     - not run
+     - see record
+     - `14_recovery_attempts.rst`
+   * - 15
+     - ``b63b5ae``
+     - release 1.2 from a clean checkout, PASS (28 passed; release bars 29 passed), own checks passed with two targets open
+     - +43.6
+     - 0
+     - +2.2
+     - none
+     - 0 router, 0 deck
+     - 8,980
+     - `15_release_1_2.rst`
