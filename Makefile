@@ -4,6 +4,8 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 TOP := xfb
+# the sign-off configuration: the 1.2 GHz speed grade
+CONFIG ?= xfb_1200
 BUILD := build
 THREADS ?= 8
 # --record writes the run's figures to runs/signoff.csv, --release applies the release bars
@@ -31,7 +33,7 @@ help:
 	@echo "make model     protocol models (outside CI)"
 
 test:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
+	signoff run signoff/$(CONFIG).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
 ci: test ci-flow check-faults check-cases
 
@@ -43,7 +45,7 @@ OWN_CHECK_DIR ?= $(BUILD)/flow
 own-checks: check-vt check-floorplan-final cell-parts
 	$(MAKE) -k reset-x bist-netlist scan-chains scan-shift shift-skew ir-drop ir-feed-check release-targets CHECK_STAGE=6_final \
 		ROUTED_STAGE=6_final FLOW_DIR=$(OWN_CHECK_DIR) CHECKS_DIR=$(OWN_CHECK_DIR)/scripts \
-		IR_POWER_TABLE=$(wildcard $(BUILD)/signoff/$(TOP)/power/instances.tsv)
+		IR_POWER_TABLE=$(wildcard $(BUILD)/signoff/$(CONFIG)/power/instances.tsv)
 
 check-vt: $(OWN_CHECK_DIR)/6_final.odb
 	python3 scripts/count_vt.py $(OWN_CHECK_DIR)/6_final.def
@@ -58,10 +60,10 @@ cell-parts: $(OWN_CHECK_DIR)/6_final.odb
 release-targets: $(OWN_CHECK_DIR)/6_final.odb
 	cells=$$(python3 scripts/cell_parts.py $(SYNTH_DIR)/$(TOP).v $(OWN_CHECK_DIR)/6_final.def \
 		| awk '/^placed standard cells/ { print $$4 }'); test -n "$$cells" || { echo "release-targets: no cell count"; exit 1; }; \
-	python3 scripts/release_targets.py $(BUILD)/signoff/$(TOP)/report.json $$cells signoff/pending
+	python3 scripts/release_targets.py $(BUILD)/signoff/$(CONFIG)/report.json $$cells signoff/pending
 
 signoff-run: final
-	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1; status=$$?; tail -60 $(BUILD)/signoff.log; exit $$status
+	signoff run signoff/$(CONFIG).toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1; status=$$?; tail -60 $(BUILD)/signoff.log; exit $$status
 
 # The whole block from a clean checkout: the layout, its sign-off, then the own checks.
 # Each step runs whatever the verdict before it.

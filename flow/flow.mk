@@ -77,7 +77,7 @@ flow-checks: $(FLOW_DIR)/2_place.odb
 	done
 
 signoff-early: flow-checks equivalence
-	signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/2_place.def --out $(BUILD)/signoff-early
+	signoff run signoff/$(CONFIG).toml --early $(FLOW_DIR)/2_place.def --out $(BUILD)/signoff-early
 
 floorplan-check: signoff-early
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/1_floorplan.def $(FLOW_DIR)/2_place.def $(FLOW_DIR)/2_place.scan

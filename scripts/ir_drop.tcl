@@ -1,6 +1,6 @@
 # usage: IR_DESIGN=ODB IR_LOAD=functional|shift|bist|signoff IR_RESULTS=FOLDER IR_SOURCES=FOLDER
 #        [IR_VCD=DUMP IR_WINDOW="BEGIN END"] [IR_POWER_TABLE=instances.tsv] [IR_BIST_MACRO=INSTANCE]
-#        [IR_CONFIG=signoff/xfb.toml] $(PNR_RUN) scripts/ir_drop.tcl
+#        [IR_CONFIG=signoff/xfb_1200.toml] $(PNR_RUN) scripts/ir_drop.tcl
 # IR_SOURCES holds the bump feeds of every offset, written by scripts/power_sources.py from
 # the design's DEF. The functional load needs the workload's dump for the SRAMs' access
 # rates, and for the cells' activity unless the sign-off power run's table is given. The

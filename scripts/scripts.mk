@@ -228,7 +228,7 @@ ir-drop-shift: $(CHECKS_DIR)/netlist/$(IR_STAGE).v $(IR_SOURCES)/offsets.csv
 # The sign-off's own load (its power table and macro_mw, at 1.0 times against its limit)
 # swept over the bump offsets, and the configuration's feed points of each rail against
 # that rail's worst offset. ir-feed-sources writes those points into the configuration.
-IR_CONFIG ?= signoff/$(TOP).toml
+IR_CONFIG ?= signoff/$(CONFIG).toml
 
 define ir_signoff_sweep
 	@test -s "$(IR_POWER_TABLE)" || { echo "ir-feed: no sign-off power table, IR_POWER_TABLE is '$(IR_POWER_TABLE)'"; exit 1; }
@@ -297,7 +297,7 @@ check-faults-scripts:
 # the flow's last hold repair, the stage databases and the power table. CAUSES_DATABASE may
 # name another database with the same cells, such as an ECO's.
 FLOW ?= $(BUILD)/flow
-SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+SIGNOFF ?= $(BUILD)/signoff/$(CONFIG)
 CAUSES_DATABASE ?= $(FLOW)/6_final.odb
 CAUSES_ESTIMATE_DATABASE ?= $(FLOW)/4_global_route.odb
 CAUSES_SYNTH ?= $(SYNTH_DIR)/$(TOP).v

@@ -1,4 +1,4 @@
-include = ["signoff/xfb.limits.toml"]
+include = ["signoff/xfb_1200.limits.toml"]
 design = "design.json"
 # the four shift-group clocks are offsets of one tester clock
 related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
