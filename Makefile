@@ -56,7 +56,7 @@ check-floorplan-final: $(OWN_CHECK_DIR)/6_final.odb
 cell-parts: $(OWN_CHECK_DIR)/6_final.odb
 	python3 scripts/cell_parts.py $(SYNTH_DIR)/$(TOP).v $(OWN_CHECK_DIR)/6_final.def
 
-# release 1.2's targets against release 1.1, from the sign-off run's figures
+# release 2.0's targets at the grade, from the sign-off run's figures
 release-targets: $(OWN_CHECK_DIR)/6_final.odb
 	cells=$$(python3 scripts/cell_parts.py $(SYNTH_DIR)/$(TOP).v $(OWN_CHECK_DIR)/6_final.def \
 		| awk '/^placed standard cells/ { print $$4 }'); test -n "$$cells" || { echo "release-targets: no cell count"; exit 1; }; \

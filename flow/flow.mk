@@ -103,7 +103,7 @@ check-cases: $(FLOW_DIR)/2_place.odb
 	! $(FLOW_ENV) FLOW_SDC=tests/cases/unmatched.sdc $(PNR_RUN) flow/check.tcl > $(BUILD)/check-cases/constraints.log 2>&1
 	grep "constraint matches nothing: get_pins" $(BUILD)/check-cases/constraints.log
 	# release_1_1.json holds the figures of release 1.1's sign-off report (run 11) that the
-	# targets read, with its 51,929 cells
-	! python3 scripts/release_targets.py tests/cases/release_targets/release_1_1.json 51929 \
+	# targets read, here with one placed cell over release 2.0's ceiling
+	! python3 scripts/release_targets.py tests/cases/release_targets/release_1_1.json 52501 \
 		> $(BUILD)/check-cases/release_targets.log 2>&1
-	grep "release-target: FAIL placed standard cells: 51,929" $(BUILD)/check-cases/release_targets.log
+	grep "release-target: FAIL placed standard cells: 52,501" $(BUILD)/check-cases/release_targets.log

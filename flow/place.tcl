@@ -27,13 +27,17 @@ foreach port $clock_ports {
 # group, and the flow's estimate of these port paths read up to 15.6 ps better than the
 # extracted sign-off in release 1.1, more than the hold margin. A delay cell behind each
 # port buffer covers it; these paths have over 1 ns of setup slack.
+# The vertex data inputs had the same fault in func at FF (+2.2 ps in release 1.2), so they
+# get a smaller delay cell, since their setup at SS is counted from 400 ps of input delay.
 set block [ord::get_db_block]
-foreach port [get_ports scan_in*] {
-    set port_net [[$block findBTerm [get_name $port]] getNet]
-    foreach iterm [$port_net getITerms] {
-        set buffered [[[$iterm getInst] findITerm Y] getNet]
-        insert_buffer -buffer_cell $scan_in_delay_cell -net [get_nets [$buffered getName]] \
-            -buffer_name scan_in_delay -net_name scan_in_delayed
+foreach {pattern cell name} [list scan_in* $scan_in_delay_cell scan_in vin_data* $vin_data_delay_cell vin_data] {
+    foreach port [get_ports $pattern] {
+        set port_net [[$block findBTerm [get_name $port]] getNet]
+        foreach iterm [$port_net getITerms] {
+            set buffered [[[$iterm getInst] findITerm Y] getNet]
+            insert_buffer -buffer_cell $cell -net [get_nets [$buffered getName]] \
+                -buffer_name ${name}_delay -net_name ${name}_delayed
+        }
     }
 }
 estimate_parasitics -placement

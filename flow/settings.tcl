@@ -27,6 +27,7 @@ set place_density 0.62
 set place_keep_repair 0
 set max_fanout 48
 set scan_in_delay_cell HB4xp67_ASAP7_75t_R
+set vin_data_delay_cell HB2xp67_ASAP7_75t_R
 
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -40,9 +41,9 @@ set clock_pad_cells {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx5
 set clock_trim_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_pad_tolerance 2.0
 set clock_pads_most 8
-# release 1.1's mean insertion delays at SS, as the placement estimate reads them at the end
-# of the tree stage (its sign-off read 332.0 and 297.1 ps)
-set clock_latency_targets {core_clk 340.9 fabric_clk 302.4}
+# the speed grade's insertion delays are new, so the functional clocks get no padding at
+# their roots
+set clock_latency_targets {}
 set group0_clock_mux u_clock_mux_group0.u_mux
 set fabric_latency_buffer BUFx4_ASAP7_75t_L
 set fabric_latency_buffers 40

@@ -7,7 +7,7 @@ import sys
 USAGE = "usage: cell_parts.py SYNTH_NETLIST LAYOUT_DEF"
 
 ADDED = [
-    ("hold buffers", re.compile(r"^hold\d+$|^scan_in_delay\d*$")),
+    ("hold buffers", re.compile(r"^hold\d+$|^(scan_in|vin_data)_delay\d*$")),
     ("clock tree", re.compile(r"^(clkbuf|clkload|fabric_latency_buffer)|^(core|fabric|scan)_clk\d?_buffer\d*$")),
     ("port buffers", re.compile(r"^(input|output)\d+$")),
     ("repair buffers", re.compile(r"^(rebuffer|fanout|load_slew|remap|split|wire|max_length)\d+$")),

@@ -1,23 +1,22 @@
 #!/usr/bin/env python3
-"""Release 1.2's targets against release 1.1's figures, from a sign-off report and the
-placed cell count of scripts/cell_parts.py. A missed target whose key stands in the
-pending list is reported open and does not fail. Usage:
+"""Release 2.0's targets at the 1.2 GHz grade, from a sign-off report and the placed cell
+count of scripts/cell_parts.py, with the workload's power and energy per core cycle against
+release 1.2's. A missed target whose key stands in the pending list is reported open and
+does not fail. Usage:
     release_targets.py REPORT.json PLACED_CELLS [PENDING]"""
 import json
 import sys
 
-# release 1.1 (run 11)
-RELEASED_LATENCY_NS = {
-    ("core_clk", "SS"): 0.3320, ("core_clk", "TT"): 0.2474, ("core_clk", "FF"): 0.1997,
-    ("fabric_clk", "SS"): 0.2971, ("fabric_clk", "TT"): 0.2183, ("fabric_clk", "FF"): 0.1722,
-}
-RELEASED_NON_SRAM_MW = 13.93
+# release 1.2 (run 15): 47,731 placed standard cells, and the workload at TT at 1.0 GHz
+RELEASED_CELLS = 47731
+RELEASED_POWER_MW = 25.75
+RELEASED_NON_SRAM_MW = 12.97
+RELEASED_PERIOD_NS = 1.0
 
-MOST_CELLS = 48000
-POWER_SHARE = 0.90
-LEAST_SETUP_NS = 0.040
+MOST_CELLS = 52500
+LEAST_SETUP_NS = 0.010
 LEAST_HOLD_NS = 0.005
-LATENCY_TOLERANCE_NS = 0.005
+PERIOD_NS = 0.833
 
 
 def figure(figures, name):
@@ -48,12 +47,8 @@ def main(arguments):
     def judge(key, name, passed, text):
         results.append((key, name, passed, text))
 
-    judge("release-target-cells", "placed standard cells", cells <= MOST_CELLS, f"{cells:,} (at most {MOST_CELLS:,})")
-
-    power = figure(figures, "power_mw") - figure(figures, "macro_power_mw")
-    most_power = POWER_SHARE * RELEASED_NON_SRAM_MW
-    judge("release-target-power", "non-SRAM power at TT", power <= most_power,
-          f"{power:.2f} mW (at most {most_power:.2f}, release 1.1 {RELEASED_NON_SRAM_MW:.2f})")
+    judge("release-target-cells", "placed standard cells", cells <= MOST_CELLS,
+          f"{cells:,} (at most {MOST_CELLS:,}, release 1.2 {RELEASED_CELLS:,})")
 
     for mode in ("func", "bist"):
         setup = figure(figures, f"setup_slack_{mode}_SS_ns")
@@ -64,11 +59,13 @@ def main(arguments):
         judge("release-target-hold", f"hold at FF, {mode}", hold >= LEAST_HOLD_NS,
               f"{1e3 * hold:+.1f} ps (at least {1e3 * LEAST_HOLD_NS:+.0f})")
 
-    for (clock, grade), released in RELEASED_LATENCY_NS.items():
-        latency = figure(figures, f"clock_arrival_{clock}_func_{grade}_ns")
-        moved = latency - released
-        judge("release-target-latency", f"insertion delay of {clock} at {grade}", abs(moved) <= LATENCY_TOLERANCE_NS,
-              f"{1e3 * latency:.1f} ps, {1e3 * moved:+.1f} from release 1.1 (within {1e3 * LATENCY_TOLERANCE_NS:.0f})")
+    # reported, not judged: power at TT and the energy of one core cycle
+    power = figure(figures, "power_mw")
+    non_sram = power - figure(figures, "macro_power_mw")
+    print(f"release-figure: workload power at TT {power:.2f} mW, {power * PERIOD_NS:.2f} pJ a core cycle "
+          f"(release 1.2 {RELEASED_POWER_MW:.2f} mW, {RELEASED_POWER_MW * RELEASED_PERIOD_NS:.2f} pJ)")
+    print(f"release-figure: outside the SRAMs {non_sram:.2f} mW, {non_sram * PERIOD_NS:.2f} pJ a core cycle "
+          f"(release 1.2 {RELEASED_NON_SRAM_MW:.2f} mW, {RELEASED_NON_SRAM_MW * RELEASED_PERIOD_NS:.2f} pJ)")
 
     failed = []
     opened = []
