@@ -43,7 +43,7 @@ OWN_CHECK_DIR ?= $(BUILD)/flow
 
 .PHONY: check-vt check-floorplan-final cell-parts release-targets
 own-checks: check-vt check-floorplan-final cell-parts
-	$(MAKE) -k reset-x bist-netlist scan-chains scan-shift shift-skew ir-drop ir-feed-check release-targets CHECK_STAGE=6_final \
+	$(MAKE) -k reset-x reset-grade bist-netlist scan-chains scan-shift shift-skew ir-drop ir-feed-check release-targets CHECK_STAGE=6_final \
 		ROUTED_STAGE=6_final FLOW_DIR=$(OWN_CHECK_DIR) CHECKS_DIR=$(OWN_CHECK_DIR)/scripts \
 		IR_POWER_TABLE=$(wildcard $(BUILD)/signoff/$(CONFIG)/power/instances.tsv)
 

@@ -67,11 +67,28 @@ reset-x-rtl: $(CELL_MODELS)
 $(addprefix reset-x-,$(RESET_NETLISTS)): reset-x-%: $(CHECKS_DIR)/netlist/%.v $(CHECKS_DIR)/cells/%.v
 	$(call simulation,reset-x-$*,RESET-X,xfb_reset_tb,$(RESET_FILES) $(call netlist_models,$*),$(SIM_NETLIST))
 
+# The locked reset bench runs the core clock at 1.0 ns. At the grade's 0.833 ns the same
+# check from an unknown start runs, then each reset alone and both together at their
+# minimum lengths against every cycle of a register handshake.
+RESET_GRADE_FILES := tests/reset_grade/xfb_reset_grade_tb.sv
+
+reset-grade: reset-grade-rtl $(addprefix reset-grade-,$(RESET_NETLISTS))
+
+.PHONY: reset-grade reset-grade-rtl $(addprefix reset-grade-,$(RESET_NETLISTS))
+reset-grade-rtl: $(CELL_MODELS)
+	$(call simulation,reset-grade-rtl,RESET-GRADE,xfb_reset_grade_tb,$(RESET_GRADE_FILES) $(RTL_MODELS))
+
+$(addprefix reset-grade-,$(RESET_NETLISTS)): reset-grade-%: $(CHECKS_DIR)/netlist/%.v $(CHECKS_DIR)/cells/%.v
+	$(call simulation,reset-grade-$*,RESET-GRADE,xfb_reset_grade_tb,$(RESET_GRADE_FILES) $(call netlist_models,$*),\
+		$(SIM_NETLIST))
+
 # memory BIST on good macros and with the descriptor macro fault, from X and from a
 # random two-state start
 BIST_NETLISTS ?= $(or $(CHECK_STAGE),synth)
 BIST_FILES := tests/bist/xfb_bist_tb.sv
 BIST_FAULT := +sram_fault=fakeram_32x46 +expect_fail_map=300
+# the locked BIST bench runs at 1.0 ns, so each netlist also runs at the grade's 0.833 ns
+BIST_GRADE_FILES := tests/reset_grade/xfb_bist_grade_tb.sv
 
 bist-netlist: $(addprefix bist-netlist-,$(BIST_NETLISTS))
 
@@ -84,6 +101,9 @@ $(addprefix bist-netlist-,$(BIST_NETLISTS)): bist-netlist-%: $(CHECKS_DIR)/netli
 		$(SIM_NETLIST) $(call SIM_TWO_STATE,$(RANDOM_START_SEED),xfb))
 	$(call simulation,bist-$*-fault-random,BIST,xfb_bist_tb,$(BIST_FILES) $(call netlist_models,$*),\
 		$(SIM_NETLIST) $(call SIM_TWO_STATE,$(RANDOM_START_SEED),xfb) $(BIST_FAULT))
+	$(call simulation,bist-$*-grade,BIST,xfb_bist_grade_tb,$(BIST_GRADE_FILES) $(call netlist_models,$*),$(SIM_NETLIST))
+	$(call simulation,bist-$*-grade-fault,BIST,xfb_bist_grade_tb,$(BIST_GRADE_FILES) $(call netlist_models,$*),\
+		$(SIM_NETLIST) $(BIST_FAULT))
 
 # chains of the scan-inserted netlist against the chain and group definitions
 scan-chains: $(CHECKS_DIR)/netlist/$(LAYOUT_STAGE).v
@@ -259,7 +279,7 @@ CASES_DIR := $(CHECKS_DIR)/cases
 FAULTY_FILES := tests/cases/xfb_faulty.v
 SCAN_CASES := $(CASES_DIR)/scan
 
-check-faults: check-faults-scripts
+check-faults: check-faults-scripts check-faults-grade
 
 check-faults-scripts:
 	$(call simulation,case-reset-x,RESET-X,xfb_reset_tb,$(RESET_FILES) $(FAULTY_FILES),\
@@ -320,3 +340,20 @@ causes:
 	CAUSES_STEP=estimate CAUSES_DATABASE=$(CAUSES_ESTIMATE_DATABASE) $(call causes_run,estimate)
 	python3 scripts/buffer_causes.py --tables $(CAUSES_DIR)/tables --flow $(FLOW) --signoff $(SIGNOFF) \
 		--synth $(CAUSES_SYNTH) --out $(CAUSES_DIR)
+
+# The checks at the grade's core period on bad inputs: a front end that keeps its request
+# through a core reset, a core reset of 6 cycles, and the stand-in whose BIST misses the
+# odd descriptor bank. The RTL passes with core resets down to 8 cycles, so a reset one
+# cycle short of 32 is not a bad input here.
+RESET_GRADE_FAULT := $(CASES_DIR)/reset-grade/xfb_ahb_slave.sv
+
+.PHONY: check-faults-grade
+check-faults-grade: $(CELL_MODELS)
+	@mkdir -p $(dir $(RESET_GRADE_FAULT))
+	@python3 tests/reset_grade/reset_fault.py request_kept rtl/xfb_ahb_slave.sv $(RESET_GRADE_FAULT)
+	$(call simulation,case-reset-grade,RESET-GRADE,xfb_reset_grade_tb,\
+		$(RESET_GRADE_FILES) $(patsubst rtl/xfb_ahb_slave.sv,$(RESET_GRADE_FAULT),$(RTL_MODELS)),,--expect-fail)
+	$(call simulation,case-reset-grade-short,RESET-GRADE,xfb_reset_grade_tb,$(RESET_GRADE_FILES) $(RTL_MODELS),\
+		+core_reset_cycles=6,--expect-fail)
+	$(call simulation,case-bist-grade,BIST,xfb_bist_grade_tb,$(BIST_GRADE_FILES) $(FAULTY_FILES),\
+		+fault=bist_odd_bank $(BIST_FAULT),--expect-fail)

@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
-# usage: tests/bench_faults.sh BINARY CASES FOLDER
+# usage: tests/bench_faults.sh BINARY CASES FOLDER PERIOD_NS
 # Every line of CASES holds the plusargs of a bench run that must fail.
 set -uo pipefail
 binary=$1
 cases=$2
 folder=$3
+period=$4
 mkdir -p "$folder"
 
 if [ ! -x "$binary" ] || [ ! -s "$cases" ]; then
@@ -18,7 +19,7 @@ while read -r line; do
   case "$line" in ''|'#'*) continue ;; esac
   count=$((count + 1))
   log="$folder/case$count.log"
-  if tests/bench_run.sh "$binary" "$log" $line +period_ns=1 > /dev/null; then
+  if tests/bench_run.sh "$binary" "$log" $line +period_ns="$period" > /dev/null; then
     echo "FAIL: the bench passed with $line"
     missed=$((missed + 1))
   else

@@ -18,14 +18,18 @@ $(RANDOM_START_LAUNCHERS): $(RANDOM_START_BUILD)/%/xfb_tb: $(BENCH_LIST) FORCE
 .PHONY: sim-random-start $(addprefix sim-random-start-,$(RANDOM_START_RUNS))
 $(addprefix sim-random-start-,$(RANDOM_START_RUNS)): sim-random-start-%: $(RANDOM_START_LAUNCHERS)
 	@set -o pipefail; start=$(subst .,,$(suffix $*)); \
-	tests/bench_run.sh $(RANDOM_START_BUILD)/$$start/xfb_tb $(RANDOM_START_BUILD)/$*.log \
+	tests/bench_run.sh $(RANDOM_START_BUILD)/$$start/xfb_tb $(RANDOM_START_BUILD)/$(BENCH_PERIOD_NS)ns/$*.log \
 		+test=$(basename $*) $(BENCH_ARGS_$(basename $*)) +period_ns=$(BENCH_PERIOD_NS) | sed "s/^/start $$start: /"
 
 sim-random-start: $(RANDOM_START_LAUNCHERS)
 	@passed=0; failed=0; \
-	for run in $(RANDOM_START_RUNS); do \
-		if $(MAKE) --no-print-directory sim-random-start-$$run; then passed=$$((passed + 1)); \
-		else failed=$$((failed + 1)); fi; \
+	for period in $(BENCH_PERIODS); do \
+		for run in $(RANDOM_START_RUNS); do \
+			if [ "$${run%%.*}" = registers ] && [ "$$period" != 1 ]; then target=sim-idle-status-$${run#*.}; \
+			else target=sim-random-start-$$run; fi; \
+			if $(MAKE) --no-print-directory $$target BENCH_PERIOD_NS=$$period; then passed=$$((passed + 1)); \
+			else failed=$$((failed + 1)); fi; \
+		done; \
 	done; \
 	echo "random starts: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -101,7 +101,9 @@ what the chip must provide.
 |---|---|
 | `make test` | the CI test command: sign-off checks lock, design, bench, coverage and mutants |
 | `bash .ci/run` | everything CI runs |
-| `make sim` | the twelve bench runs on the simulator; `make sim-random-start` repeats them from random starts |
+| `make sim` | the twelve bench runs on the simulator at core periods of 0.833 and 1.0 ns; `make sim-random-start` repeats them from random starts |
+| `make response` | the workload and the single stream at 0.833 ns with write responses held at given latencies |
+| `make reset-grade` | the reset checks at 0.833 ns, on the RTL and the netlists |
 | `make final` | synthesis, floorplan with the power grid, placement, scan, clock trees, routing, GDS and timing views |
 | `make signoff` | the whole block from a clean checkout: the layout, the whole sign-off run and the project's own checks |
 | `make ir-feed-sources` | the sign-off's feed points from the IR sweep on the sign-off's own load (after `signoff run --only power`) |
