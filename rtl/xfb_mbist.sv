@@ -63,7 +63,7 @@ module xfb_mbist
   logic [2:0] element;
   logic [5:0] address;
   logic       second;
-  logic [1:0] drain_count;
+  logic [2:0] drain_count;
 
   logic       descending;
   logic       two_operations;
@@ -98,7 +98,7 @@ module xfb_mbist
       element <= 3'd0;
       address <= 6'd0;
       second <= 1'b0;
-      drain_count <= 2'd0;
+      drain_count <= 3'd0;
     end else if (!mode) begin
       state <= IDLE;
     end else begin
@@ -137,13 +137,13 @@ module xfb_mbist
             macro <= macro + 4'd1;
           end else begin
             state <= DRAIN;
-            drain_count <= 2'd0;
+            drain_count <= 3'd0;
           end
         end
-        // four cycles: collar register, macro read, compare, fail flag
+        // five cycles: collar register, macro read, compare, mismatch flag, fail flag
         DRAIN: begin
-          drain_count <= drain_count + 2'd1;
-          if (drain_count == 2'd3) begin
+          drain_count <= drain_count + 3'd1;
+          if (drain_count == 3'd4) begin
             state <= IDLE;
           end
         end
@@ -185,7 +185,7 @@ module xfb_mbist
       done <= 1'b0;
       fail <= 1'b0;
       fail_map <= '0;
-    end else if (mode & (state == DRAIN) & (drain_count == 2'd3)) begin
+    end else if (mode & (state == DRAIN) & (drain_count == 3'd4)) begin
       done <= 1'b1;
       fail <= |macro_fail;
       fail_map <= macro_fail;

@@ -85,35 +85,45 @@ module xfb_mbist_collar
     $past(macro_chip_enable) |-> macro_clk)
   else $error("%m: chip enable high without a gated macro clock edge");
 
-  // compare one cycle after the read
-  logic compare;
-  logic expected_parity;
-  logic expected_checkerboard;
-  logic expected_invert;
-  logic mismatch;
+  // compare one cycle after the read, flagged a cycle later
+  logic            compare;
+  logic            read_failed;
+  logic            expected_even;
+  logic            expected_odd;
+  logic [BITS-1:0] expected;
+  logic            mismatch;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       compare <= 1'b0;
+      read_failed <= 1'b0;
     end else begin
       compare <= active & selected & ~write;
+      read_failed <= compare & mismatch;
     end
   end
 
+  // The expected word has one value on its even bits and one on its odd bits. Both are
+  // registered, so that the compare starts from flops rather than from the pattern logic.
   always_ff @(posedge clk) begin
-    expected_parity <= command_address[0];
-    expected_checkerboard <= checkerboard;
-    expected_invert <= invert;
+    expected_even <= invert ^ (checkerboard & command_address[0]);
+    expected_odd <= invert ^ (checkerboard & ~command_address[0]);
   end
 
-  assign mismatch = |(macro_read_data ^ background(expected_parity, expected_checkerboard, expected_invert));
+  always_comb begin
+    for (int i = 0; i < BITS; i++) begin
+      expected[i] = i[0] ? expected_odd : expected_even;
+    end
+  end
+
+  assign mismatch = |(macro_read_data ^ expected);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_fail <= 1'b0;
     end else if (clear) begin
       bist_fail <= 1'b0;
-    end else if (compare & mismatch) begin
+    end else if (read_failed) begin
       bist_fail <= 1'b1;
     end
   end

@@ -48,16 +48,39 @@ module xfb_registers
 
   assign capture = request_synchronized & ~acknowledge & ~pending;
 
-  // the held fields are stable while request is high, so they are taken once into core flops
-  logic [11:2] address;
+  // The held fields are stable while request is high, so they are taken once into core
+  // flops. The page and register decode of the held address is taken with them, so that
+  // the access cycle starts from flops.
+  logic [4:2]  address;
   logic        write;
   logic [31:0] wdata;
+  logic        request_global_page;
+  logic        request_stream_page;
+  logic        select_id;
+  logic        select_ctrl;
+  logic        select_status;
+  logic        select_attributes;
+  logic        select_link_count;
+  logic        select_patch;
+  logic [3:0]  select_stream;
+
+  assign request_global_page = request_address[11:5] == 7'h00;
+  assign request_stream_page = (request_address[11:7] == 5'h02) & (request_address[4:2] != 3'd7);
 
   always_ff @(posedge clk) begin
     if (capture) begin
-      address <= request_address;
+      address <= request_address[4:2];
       write <= request_write;
       wdata <= request_wdata;
+      select_id <= request_global_page & (request_address[4:2] == 3'd0);
+      select_ctrl <= request_global_page & (request_address[4:2] == 3'd1);
+      select_status <= request_global_page & (request_address[4:2] == 3'd2);
+      select_attributes <= request_global_page & (request_address[4:2] == 3'd3);
+      select_link_count <= request_global_page & (request_address[4:2] == 3'd4);
+      select_patch <= request_global_page & (request_address[4:2] == 3'd5);
+      for (int s = 0; s < 4; s++) begin
+        select_stream[s] <= request_stream_page & (request_address[6:5] == 2'(s));
+      end
     end
   end
 
@@ -76,29 +99,9 @@ module xfb_registers
   end
 
   // decode
-  logic       global_page;
-  logic       stream_page;
-  logic [1:0] stream;
-  logic       select_id;
-  logic       select_ctrl;
-  logic       select_status;
-  logic       select_attributes;
-  logic       select_link_count;
-  logic       select_patch;
-  logic       select_stream;
   logic       stream_protected;
   logic       configurable;
 
-  assign global_page = address[11:5] == 7'h00;
-  assign stream_page = address[11:7] == 5'h02;
-  assign stream = address[6:5];
-  assign select_id = global_page & (address[4:2] == 3'd0);
-  assign select_ctrl = global_page & (address[4:2] == 3'd1);
-  assign select_status = global_page & (address[4:2] == 3'd2);
-  assign select_attributes = global_page & (address[4:2] == 3'd3);
-  assign select_link_count = global_page & (address[4:2] == 3'd4);
-  assign select_patch = global_page & (address[4:2] == 3'd5);
-  assign select_stream = stream_page & (address[4:2] != 3'd7);
   assign stream_protected = ~address[4];
 
   // configuration and attribute changes need the block disabled and drained
@@ -111,7 +114,6 @@ module xfb_registers
   logic       written_enable;
   logic       ctrl_refused;
   logic       error;
-  logic       write_accepted;
 
   assign written_enable = wdata[0];
   assign written_stream_enable = wdata[7:4];
@@ -127,21 +129,25 @@ module xfb_registers
       error = write & ~configurable;
     end else if (select_status | select_link_count) begin
       error = 1'b0;
-    end else if (select_stream) begin
+    end else if (|select_stream) begin
       error = write & stream_protected & ~configurable;
     end
   end
 
-  assign write_accepted = pending & write & ~error;
+  // Each write strobe checks only its own register, not the whole error decode, to keep
+  // the strobes short. The selects are exclusive, so the result is the same.
+  logic write_taken;
+  logic ctrl_write;
+  logic attributes_write;
+
+  assign write_taken = pending & write;
+  assign ctrl_write = write_taken & select_ctrl & ~ctrl_refused;
+  assign attributes_write = write_taken & select_attributes & configurable;
 
   // stream registers
   assign cfg_index = address[4:2];
   assign cfg_wdata = wdata;
-
-  always_comb begin
-    cfg_write = 4'd0;
-    cfg_write[stream] = write_accepted & select_stream;
-  end
+  assign cfg_write = {4{write_taken & (~stream_protected | configurable)}} & select_stream;
 
   // control and attributes
   always_ff @(posedge clk) begin
@@ -152,11 +158,11 @@ module xfb_registers
       awprot <= 3'd0;
       awqos <= 4'd0;
     end else begin
-      if (write_accepted & select_ctrl) begin
+      if (ctrl_write) begin
         enable <= written_enable;
         stream_enable <= written_stream_enable;
       end
-      if (write_accepted & select_attributes) begin
+      if (attributes_write) begin
         awcache <= wdata[3:0];
         awprot <= wdata[6:4];
         awqos <= wdata[11:8];
@@ -170,8 +176,20 @@ module xfb_registers
   logic        link_error_clear;
   logic        link_count_clear;
 
-  assign link_error_clear = write_accepted & select_status & wdata[1];
-  assign link_count_clear = write_accepted & select_link_count;
+  // increment with a parallel-prefix carry, so that the count takes log2 levels and no ripple
+  function automatic logic [31:0] prefix_increment(input logic [31:0] value);
+    logic [31:0] ones;
+    ones = value;
+    for (int span = 1; span < 32; span *= 2) begin
+      for (int i = 31; i >= span; i--) begin
+        ones[i] = ones[i] & ones[i - span];
+      end
+    end
+    return value ^ {ones[30:0], 1'b1};
+  endfunction
+
+  assign link_error_clear = write_taken & select_status & wdata[1];
+  assign link_count_clear = write_taken & select_link_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -185,7 +203,7 @@ module xfb_registers
       if (link_count_clear) begin
         link_error_count <= {31'd0, link_error};
       end else if (link_error & (link_error_count != 32'hFFFF_FFFF)) begin
-        link_error_count <= link_error_count + 32'd1;
+        link_error_count <= prefix_increment(link_error_count);
       end
     end
   end
@@ -215,8 +233,10 @@ module xfb_registers
     if (select_patch) begin
       read_data = patch_sequence;
     end
-    if (select_stream) begin
-      read_data = cfg_rdata[stream];
+    for (int s = 0; s < 4; s++) begin
+      if (select_stream[s]) begin
+        read_data = cfg_rdata[s];
+      end
     end
   end
 

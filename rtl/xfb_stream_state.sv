@@ -22,7 +22,12 @@ module xfb_stream_state (
   logic [47:5]        base;
   logic [31:5]        size;
   logic [31:5]        offset;
+  logic [9:0]         difference [3];
+  logic               borrow_low;
+  logic               borrow_middle;
   logic signed [27:0] remaining;
+  logic [5:0]         room;
+  logic [2:0]         commits_unseen;
   logic [31:0]        counter [3];
   logic [2:0]         counter_event;
   logic [2:0]         counter_clear;
@@ -30,10 +35,28 @@ module xfb_stream_state (
   logic               address_carry;
 
   logic               commit_enabled;
+  logic               commit_taken;
+  logic [2:0]         commit_history;
   logic               write_base_low;
   logic               write_base_high;
   logic               write_size;
   logic               write_offset;
+
+  // sum with a parallel-prefix carry, so that a wide add takes log2 levels and no ripple
+  function automatic logic [31:0] prefix_sum(input logic [31:0] a, input logic [31:0] b, input logic carry_in);
+    logic [31:0] carry_generate;
+    logic [31:0] carry_propagate;
+    carry_generate = a & b;
+    carry_propagate = a ^ b;
+    carry_generate[0] = carry_generate[0] | (carry_propagate[0] & carry_in);
+    for (int span = 1; span < 32; span *= 2) begin
+      for (int i = 31; i >= span; i--) begin
+        carry_generate[i] = carry_generate[i] | (carry_propagate[i] & carry_generate[i - span]);
+        carry_propagate[i] = carry_propagate[i] & carry_propagate[i - span];
+      end
+    end
+    return (a ^ b) ^ {carry_generate[30:0], carry_in};
+  endfunction
 
   assign commit_enabled = commit & stream_enabled;
 
@@ -42,14 +65,12 @@ module xfb_stream_state (
   assign write_size = cfg_write & (cfg_index == 3'd2);
   assign write_offset = cfg_write & (cfg_index == 3'd3);
 
-  // configuration and space; the commit pulse is the last select
+  // configuration; the registered commit pulse is the last select of OFFSET
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       base <= '0;
       size <= '0;
       offset <= '0;
-      remaining <= '0;
-      space_ok <= 1'b0;
     end else begin
       if (write_base_low) begin
         base[31:5] <= cfg_wdata[31:5];
@@ -60,20 +81,58 @@ module xfb_stream_state (
       if (write_size) begin
         size <= cfg_wdata[31:5];
       end
-
       if (write_offset) begin
         offset <= cfg_wdata[31:5];
       end
-
-      // remaining follows SIZE and OFFSET a cycle late, and space_ok a cycle later; both
-      // lags end long before a commit, since configuration is written only while disabled
-      if (commit_enabled) begin
-        offset <= offset + 27'd3;
-        remaining <= remaining - 28'sd3;
-      end else begin
-        remaining <= {1'b0, size} - {1'b0, offset};
+      if (commit_taken) begin
+        offset <= 27'(prefix_sum(32'(offset), 32'd3, 1'b0));
       end
-      space_ok <= commit_enabled ? (remaining >= 28'sd6) : (remaining >= 28'sd3);
+    end
+  end
+
+  // OFFSET takes a commit in the cycle after the decision. Remaining is SIZE - OFFSET in
+  // two steps and the room compares take a third, so space_ok subtracts the commits that
+  // the compares have not yet seen, the one being decided among them. A write of SIZE or
+  // OFFSET reaches space_ok in the fifth cycle after it. Configuration is written only
+  // while the block is disabled and idle, so this lag ends long before the next commit.
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < 3; part++) begin
+      difference[part] <= {1'b0, size[5 + 9 * part +: 9]} - {1'b0, offset[5 + 9 * part +: 9]};
+    end
+  end
+
+  assign borrow_low = difference[0][9];
+  assign borrow_middle = difference[1][9] | (borrow_low & (difference[1][8:0] == 9'd0));
+
+  always_ff @(posedge clk) begin
+    remaining <= {difference[2] - 10'(borrow_middle), difference[1][8:0] - 9'(borrow_low), difference[0][8:0]};
+    for (int i = 0; i < 6; i++) begin
+      room[i] <= remaining >= $signed(28'(3 * (i + 1)));
+    end
+  end
+
+  // Checked against the unsplit difference once a reset has cleared the state. The flag
+  // takes its zero from the initializer, so that a random start cannot arm the check.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  remaining_split: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    remaining == $past({1'b0, size} - {1'b0, offset}, 2));
+
+  assign commits_unseen = 3'(commit_taken) + 3'(commit_history[0]) + 3'(commit_history[1]) + 3'(commit_history[2]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_history <= '0;
+      space_ok <= 1'b0;
+    end else begin
+      commit_history <= {commit_history[1:0], commit_taken};
+      space_ok <= commit_enabled ? room[commits_unseen + 3'd1] : room[commits_unseen];
     end
   end
 
@@ -98,6 +157,8 @@ module xfb_stream_state (
     end
   end
 
+  assign commit_taken = counter_event[1];
+
   // a clear that meets an event reads 1; full keeps the all-ones compare off the enable
   for (genvar i = 0; i < 3; i++) begin : g_counter
     always_ff @(posedge clk) begin
@@ -108,7 +169,7 @@ module xfb_stream_state (
         counter[i] <= {31'd0, counter_event[i]};
         counter_full[i] <= 1'b0;
       end else if (counter_event[i] & ~counter_full[i]) begin
-        counter[i] <= counter[i] + 32'd1;
+        counter[i] <= prefix_sum(counter[i], 32'd0, 1'b1);
         counter_full[i] <= (counter[i] == 32'hFFFF_FFFE);
       end
     end
