@@ -134,7 +134,9 @@ module xfb
   logic [5:0]          write_slot;
   logic                slot_free;
   logic                vertex_valid;
+  logic                vertex_new;
   logic [5:0]          vertex_slot;
+  logic [5:0]          upcoming_slot;
   logic                vertex_restart;
   logic                vertex_join;
   logic [3:0]          vertex_take;
@@ -268,7 +270,9 @@ module xfb
     .write_slot               (write_slot),
     .slot_free                (slot_free),
     .vertex_valid             (vertex_valid),
+    .vertex_new               (vertex_new),
     .vertex_slot              (vertex_slot),
+    .upcoming_slot            (upcoming_slot),
     .vertex_restart           (vertex_restart),
     .vertex_join              (vertex_join),
     .vertex_take              (vertex_take),
@@ -290,7 +294,9 @@ module xfb
       .beat_slot          (beat_slot),
       .beat_data          (beat_data),
       .vertex_valid       (vertex_valid),
+      .vertex_new         (vertex_new),
       .vertex_slot        (vertex_slot),
+      .upcoming_slot      (upcoming_slot),
       .vertex_restart     (vertex_restart),
       .vertex_join        (vertex_join),
       .vertex_take        (vertex_take[s]),

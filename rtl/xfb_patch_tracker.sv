@@ -14,7 +14,9 @@ module xfb_patch_tracker
   output logic          slot_free,
 
   output logic          vertex_valid,
+  output logic          vertex_new,
   output logic [5:0]    vertex_slot,
+  output logic [5:0]    upcoming_slot,
   output logic          vertex_restart,
   output logic          vertex_join,
   input  logic [3:0]    vertex_take,
@@ -86,23 +88,30 @@ module xfb_patch_tracker
 
   // slot ring
   logic [6:0] free_count;
-  logic [6:0] free_count_next;
+  logic [6:0] free_kept;
+  logic [6:0] free_released;
   logic       free_one;
   logic       free_two;
   logic       ring_empty;
   logic [6:0] queued_count;
-  logic [6:0] queued_count_next;
+  logic [6:0] queued_kept;
+  logic [6:0] queued_presented;
   logic       queued_any;
-  logic [5:0] upcoming_slot;
-  logic [3:0] taken;
+  logic [3:0] owed;
   logic       release_vertex;
   logic       present;
 
-  assign release_vertex = vertex_valid & (&(taken | vertex_take | ~stream_enable));
+  // owed: enabled streams that have not yet taken the shown vertex
+  // it keeps stream_enable off the release and is loaded with each vertex, because
+  // STREAM_EN changes only while the block is idle, when no vertex is shown
+  assign release_vertex = vertex_valid & ~|(owed & ~vertex_take);
   assign present = (~vertex_valid | release_vertex) & (queued_any | vertex_close);
 
-  assign free_count_next = counted(free_count, release_vertex, vertex_close);
-  assign queued_count_next = counted(queued_count, vertex_close, present);
+  // counts and flags for both outcomes of the release and the present, which only select
+  assign free_kept = free_count - 7'(vertex_close);
+  assign free_released = free_kept + 7'd1;
+  assign queued_kept = queued_count + 7'(vertex_close);
+  assign queued_presented = queued_kept - 7'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -115,12 +124,12 @@ module xfb_patch_tracker
       queued_any <= 1'b0;
     end else begin
       write_slot <= write_slot + 6'(vertex_close);
-      free_count <= free_count_next;
-      free_one <= free_count_next != 7'd0;
-      free_two <= free_count_next > 7'd1;
-      ring_empty <= free_count_next == 7'd64;
-      queued_count <= queued_count_next;
-      queued_any <= queued_count_next != 7'd0;
+      free_count <= release_vertex ? free_released : free_kept;
+      free_one <= release_vertex ? (free_released != 7'd0) : (free_kept != 7'd0);
+      free_two <= release_vertex ? (free_released > 7'd1) : (free_kept > 7'd1);
+      ring_empty <= release_vertex ? (free_released == 7'd64) : (free_kept == 7'd64);
+      queued_count <= present ? queued_presented : queued_kept;
+      queued_any <= present ? (queued_presented != 7'd0) : (queued_kept != 7'd0);
     end
   end
 
@@ -131,6 +140,7 @@ module xfb_patch_tracker
   // queue front: head, next, a read in flight, then the push
   logic             head_valid;
   record_t          head_record;
+  record_t          head_stored;
   logic             next_valid;
   record_t          next_record;
   logic             pending;
@@ -187,35 +197,49 @@ module xfb_patch_tracker
   assign held_two = next_valid | (head_valid & pending) | ((head_valid | pending) & push_front);
   assign pop = present & front_match;
 
+  logic popped;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       next_valid <= 1'b0;
       pending <= 1'b0;
+      popped <= 1'b0;
     end else begin
       head_valid <= pop ? held_two : held_one;
       next_valid <= ~pop & held_two;
       pending <= read_issue;
+      popped <= pop;
     end
   end
 
+  // after a pop the head's patch is the second record's, which next_record holds too, so
+  // the stored patch always takes the front's and the pop selects a cycle later, which
+  // keeps 32 loads off the pop
   always_ff @(posedge clk) begin
-    head_record <= pop ? second_record : front_record;
+    head_stored.patch <= front_record.patch;
+    head_stored.restart <= pop ? second_record.restart : front_record.restart;
+    head_stored.slot <= pop ? second_record.slot : front_record.slot;
     next_record <= second_record;
   end
+
+  assign head_record.patch = popped ? next_record.patch : head_stored.patch;
+  assign head_record.restart = head_stored.restart;
+  assign head_record.slot = head_stored.slot;
 
   // vertex handed to the splitters
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       vertex_valid <= 1'b0;
+      vertex_new <= 1'b0;
       vertex_slot <= '0;
       vertex_restart <= 1'b0;
       vertex_join <= 1'b0;
       upcoming_slot <= '0;
-      taken <= '0;
-      patch_sequence <= '0;
+      owed <= '0;
     end else begin
       vertex_valid <= present | (vertex_valid & ~release_vertex);
+      vertex_new <= present;
       if (present) begin
         vertex_slot <= upcoming_slot;
         vertex_restart <= pop & front_record.restart;
@@ -223,15 +247,31 @@ module xfb_patch_tracker
         upcoming_slot <= upcoming_slot + 6'd1;
       end
       if (present | release_vertex) begin
-        taken <= '0;
+        owed <= stream_enable;
       end else if (vertex_valid) begin
-        taken <= taken | vertex_take;
-      end
-      if (pop) begin
-        patch_sequence <= front_record.patch;
+        owed <= owed & ~vertex_take;
       end
     end
   end
+
+  // PATCH_SEQUENCE is split into the patch popped last cycle and the value held before
+  // it, so that the late pop loads one flop instead of 32
+  logic [31:0] popped_patch;
+  logic [31:0] held_sequence;
+
+  always_ff @(posedge clk) begin
+    popped_patch <= front_record.patch;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_sequence <= '0;
+    end else begin
+      held_sequence <= patch_sequence;
+    end
+  end
+
+  assign patch_sequence = popped ? popped_patch : held_sequence;
 
   // descriptor banks, even and odd records
   logic [5:0] store_write_position;
@@ -277,6 +317,48 @@ module xfb_patch_tracker
       reset_seen <= 1'b1;
     end
   end
+
+`ifndef SYNTHESIS
+  // the streams' takes as the enables see them, against owed
+  logic [3:0] taken;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken <= '0;
+    end else if (present | release_vertex) begin
+      taken <= '0;
+    end else if (vertex_valid) begin
+      taken <= taken | vertex_take;
+    end
+  end
+
+  owed_equal: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    vertex_valid |-> owed == (stream_enable & ~taken));
+
+  // the split head record against one register loaded at the pop
+  record_t whole_head;
+
+  always_ff @(posedge clk) begin
+    whole_head <= pop ? second_record : front_record;
+  end
+
+  head_equal: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    head_valid |-> head_record == whole_head);
+
+  // the split PATCH_SEQUENCE against one register loaded at the pop
+  logic [31:0] whole_sequence;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      whole_sequence <= '0;
+    end else if (pop) begin
+      whole_sequence <= front_record.patch;
+    end
+  end
+
+  sequence_equal: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    patch_sequence == whole_sequence);
+`endif
 
   // the buffered record is written in the next cycle, when the refill reads the other bank
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank

@@ -34,16 +34,25 @@ module xfb_primitive_buffer
   logic [6:0] write_fill;
   logic [6:0] commit_fill;
   logic [6:0] commit_pointer_next;
-  logic [6:0] drain_pointer_next;
+  logic [6:0] drain_pointer_step;
+  logic       pending_after_read;
+  logic       pending_without_read;
+  logic       commit_room;
   logic [5:0] write_address;
 
   assign write_fill = write_pointer - drain_pointer;
   assign commit_fill = commit_pointer - drain_pointer;
 
   // assembly writes win the port
-  assign drain_issue = drain_pending & drain_ready & ~ppb_write;
+  logic drain_request;
 
-  assign drain_pointer_next = drain_pointer + 7'(drain_issue);
+  assign drain_request = drain_pending & drain_ready;
+  assign drain_issue = drain_request & ~ppb_write;
+
+  // both outcomes of a drain read come from registered state, and the read only selects
+  assign drain_pointer_step = drain_pointer + 7'd1;
+  assign pending_after_read = drain_pointer_step != commit_pointer;
+  assign pending_without_read = drain_pointer != commit_pointer;
 
   // each triangle starts at the commit pointer, since the splitter waits for the decision
   assign write_address = commit_pointer[5:0] + 6'(ppb_write_position);
@@ -57,9 +66,10 @@ module xfb_primitive_buffer
       drain_pointer <= 7'd0;
       drain_pending <= 1'b0;
       drain_rvalid <= 1'b0;
+      commit_room <= 1'b1;
       ppb_space <= 1'b0;
     end else begin
-      drain_pointer <= drain_pointer_next;
+      drain_pointer <= drain_issue ? drain_pointer_step : drain_pointer;
       drain_rvalid <= drain_issue;
 
       // decision selects among values prepared from registered state
@@ -73,11 +83,16 @@ module xfb_primitive_buffer
         commit_pointer <= commit_pointer_next;
       end
 
-      drain_pending <= commit | (drain_pointer_next != commit_pointer);
+      drain_pending <= commit | (drain_issue ? pending_after_read : pending_without_read);
+
+      // room at the commit pointer for a rollback in the next cycle, registered to keep
+      // the subtraction off the decision
+      // decisions are at least four cycles apart, so only a drain read changes the fill
+      commit_room <= drain_issue ? (commit_fill <= 7'd62) : (commit_fill <= 7'd61);
 
       // a drain read shows in the space a cycle late
       if (rollback) begin
-        ppb_space <= (commit_fill <= 7'd61);
+        ppb_space <= commit_room;
       end else if (ppb_write) begin
         ppb_space <= (write_fill <= 7'd60);
       end else begin
@@ -90,7 +105,7 @@ module xfb_primitive_buffer
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
-    .chip_enable  (ppb_write | drain_issue),
+    .chip_enable  (ppb_write | drain_request),
     .write_enable (ppb_write),
     .address      (ppb_write ? write_address : drain_pointer[5:0]),
     .write_data   (ppb_write_data),
@@ -100,5 +115,19 @@ module xfb_primitive_buffer
   );
 
   assign idle = (write_pointer == drain_pointer) & ~drain_rvalid;
+
+`ifndef SYNTHESIS
+  // assertions armed by the first reset
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  commit_room_equal: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    rollback |-> commit_room == (commit_fill <= 7'd61));
+`endif
 
 endmodule

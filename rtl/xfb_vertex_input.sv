@@ -45,6 +45,7 @@ module xfb_vertex_input
   // link state
   logic       ready;
   logic       skid_valid;
+  logic       skid_select;
   logic       skid_end;
   logic       skid_restart;
   logic       skid_patch_start;
@@ -112,9 +113,18 @@ module xfb_vertex_input
   logic skid_load;
   logic input_load;
 
-  assign go = head_valid & (receiving | discarding | slot_free);
-  assign take = go & ~discarding;
-  assign closing = take & last_beat;
+  // what a head beat would do is decided from flops, and the beat from the port comes last
+  logic go_any;
+  logic take_any;
+  logic close_any;
+
+  assign go_any = receiving | discarding | slot_free;
+  assign take_any = ~discarding & (receiving | slot_free);
+  assign close_any = take_any & last_beat;
+
+  assign go = head_valid & go_any;
+  assign take = head_valid & take_any;
+  assign closing = head_valid & close_any;
   assign short_vertex = take & head_end & ~last_beat;
   assign long_vertex = closing & ~head_end;
 
@@ -124,16 +134,31 @@ module xfb_vertex_input
   assign skid_load = accept & ~go;
   assign input_load = head_valid & ~discarding;
 
+  // vin_ready's next value for no head beat, a last head beat and any other head beat,
+  // so that the beat from the port only selects among them
+  logic ready_idle;
+  logic ready_end;
+  logic ready_more;
+
+  assign ready_idle = ~bist_active & (receiving | (enable & (discarding | slot_free)));
+  assign ready_end = ~bist_active & go_any & ((~take_any & receiving) | (enable & slot_free));
+  assign ready_more = ~bist_active & go_any & ((take_any ? ~last_beat : receiving)
+                      | (enable & (discarding | close_any | slot_free)));
+
   // discarded beats of a long vertex wait for ENABLE like a new vertex
+  // skid_select is a copy of skid_valid for the 256 lane selects, so that their buffer
+  // tree stays off the link control and vin_ready
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready <= 1'b0;
       skid_valid <= 1'b0;
+      skid_select <= 1'b0;
       receiving <= 1'b0;
       discarding <= 1'b0;
     end else begin
-      ready <= ~bist_active & ~skid_next & (receiving_next | (enable & (discarding_next | slot_free)));
+      ready <= head_valid ? (head_end ? ready_end : ready_more) : ready_idle;
       skid_valid <= skid_next;
+      skid_select <= skid_next;
       receiving <= receiving_next;
       discarding <= discarding_next;
     end
@@ -173,10 +198,10 @@ module xfb_vertex_input
       if (take) begin
         beat_stream <= head_stream;
       end
-      if (closing) begin
-        vertex_close_restart <= receiving ? first_restart : head_restart;
-        vertex_close_patch_start <= receiving ? first_patch_start : head_patch_start;
-      end
+
+      // read only beside vertex_close, so they load in every cycle and not on the late closing
+      vertex_close_restart <= receiving ? first_restart : head_restart;
+      vertex_close_patch_start <= receiving ? first_patch_start : head_patch_start;
     end
   end
 
@@ -210,7 +235,7 @@ module xfb_vertex_input
     end
 
     always_ff @(posedge input_clk) begin
-      if (skid_valid) begin
+      if (skid_select) begin
         input_byte <= skid_byte;
       end else begin
         input_byte <= vin_data[8 * lane +: 8];
