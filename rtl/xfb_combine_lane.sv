@@ -2,18 +2,19 @@ module xfb_combine_lane
   import xfb_pkg::*;
 #(
   parameter int WRITE_COMBINE_ENTRIES = 2,
-  localparam int SLOTS = STREAMS * WRITE_COMBINE_ENTRIES * 4,
-  localparam int SELECT_BITS = $clog2(SLOTS),
-  localparam int VIEWS = 2 ** SELECT_BITS
+  localparam int ENTRIES = STREAMS * WRITE_COMBINE_ENTRIES,
+  localparam int SLOTS = ENTRIES * 4
 ) (
   input  logic [STREAMS-1:0][WRITE_COMBINE_ENTRIES-1:0][3:0]  slot_clk,
   input  logic                                                wdata_clk,
   input  logic [STREAMS-1:0][7:0]                             read_byte,
-  input  logic [SELECT_BITS-1:0]                              select,
+  input  logic [ENTRIES-1:0]                                  entry_select,
+  input  logic [3:0]                                          beat_select,
   output logic [7:0]                                          wdata
 );
 
-  logic [VIEWS-1:0][7:0] slot_byte;
+  logic [SLOTS-1:0][7:0] slot_byte;
+  logic [7:0]            selected;
 
   // entry bytes, slot (stream * entries + entry) * 4 + beat
   for (genvar s = 0; s < STREAMS; s++) begin : g_stream
@@ -30,14 +31,16 @@ module xfb_combine_lane
     end
   end
 
-  // slots past the last entry read zero
-  for (genvar v = SLOTS; v < VIEWS; v++) begin : g_spare
-    assign slot_byte[v] = '0;
+  // w register byte, one-hot select of entry and beat
+  always_comb begin
+    selected = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      selected |= slot_byte[slot] & {8{entry_select[slot / 4] && beat_select[slot % 4]}};
+    end
   end
 
-  // w register byte
   always_ff @(posedge wdata_clk) begin
-    wdata <= slot_byte[select];
+    wdata <= selected;
   end
 
 endmodule

@@ -40,7 +40,11 @@ module xfb_write_combiner
     return entry + 1'b1;
   endfunction
 
-  logic [47:5]                           beat_address;
+  logic [11:5]                           beat_low;
+  logic [47:12]                          beat_high;
+  logic                                  beat_carry;
+  logic                                  pages_full;
+  logic [47:12]                          high_next;
   logic [1:0]                            issue_position;
   logic [ENTRY_BITS-1:0]                 open_entry;
   logic [COUNT_BITS-1:0]                 used;
@@ -58,11 +62,13 @@ module xfb_write_combiner
   logic [1:0]                            join_beat;
   logic [COUNT_BITS-1:0]                 used_next;
   logic [COUNT_BITS-1:0]                 granted_next;
+  (* keep *) logic                       second_possible;
   logic                                  reserve_second;
-  logic [COUNT_BITS:0]                   reserve;
-  logic [COUNT_BITS:0]                   demand;
-  logic                                  ready_kept;
-  logic                                  ready_ending;
+  logic [1:0][COUNT_BITS:0]              demand;
+  (* keep *) logic [1:0]                 ready_kept;
+  (* keep *) logic [1:0]                 ready_ending;
+  (* keep *) logic                       room_kept;
+  (* keep *) logic                       room_ending;
   logic [WRITE_COMBINE_ENTRIES-1:0][3:0] write_enable_next;
 
   // pointers reach past the entries when their count is not a power of two
@@ -76,7 +82,7 @@ module xfb_write_combiner
   end
 
   // placement of the arriving beat
-  assign line_start = (beat_address[6:5] == 2'd0);
+  assign line_start = (beat_low[6:5] == 2'd0);
   assign open_available = (used != granted) && !(grant && (used == granted + 1'b1));
   assign join_open = drain_rvalid && open_available && !line_start;
   assign allocate = drain_rvalid && !join_open;
@@ -100,15 +106,23 @@ module xfb_write_combiner
   // crosses into the next line always needs a new entry, so keep a second entry free then.
   // An entry opened in this cycle is the exception, because the arbiter grants only entries
   // that it saw in an earlier cycle. The last beat of the line is certain to join it.
-  assign reserve_second = drain_issue && (issue_position == 2'd3) && !allocate;
-  assign reserve = reserve_second ? (COUNT_BITS + 1)'(2) : (COUNT_BITS + 1)'(1);
-  assign demand = {1'b0, used_next} + reserve;
+  assign second_possible = (issue_position == 2'd3) && !allocate;
+  assign reserve_second = drain_issue && second_possible;
 
   // An entry whose last beat goes to the w register in this cycle is free for a beat read in
   // the next cycle, which is written into the lanes two cycles later. The ending input
-  // follows the ready inputs of the port, so it only chooses between two finished compares.
-  assign ready_kept = (demand <= (COUNT_BITS + 1)'(ENTRIES));
-  assign ready_ending = (demand <= (COUNT_BITS + 1)'(ENTRIES + 1));
+  // follows the ready inputs of the port and the issue input follows the buffer's commit,
+  // so the room is compared for every value of the two ([1] with the second entry
+  // reserved) and they only choose, the ending input last. The compares carry the reset
+  // and are kept, to hold that order.
+  for (genvar i = 0; i < 2; i++) begin : g_room
+    assign demand[i] = {1'b0, used_next} + (COUNT_BITS + 1)'(i + 1);
+    assign ready_kept[i] = rst_n && (demand[i] <= (COUNT_BITS + 1)'(ENTRIES));
+    assign ready_ending[i] = rst_n && (demand[i] <= (COUNT_BITS + 1)'(ENTRIES + 1));
+  end
+
+  assign room_kept = reserve_second ? ready_kept[1] : ready_kept[0];
+  assign room_ending = reserve_second ? ready_ending[1] : ready_ending[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -118,7 +132,6 @@ module xfb_write_combiner
       granted <= '0;
       issue_position <= '0;
       write_enable <= '0;
-      drain_ready <= 1'b0;
     end else begin
       if (allocate) begin
         open_entry <= allocate_entry;
@@ -134,8 +147,11 @@ module xfb_write_combiner
         issue_position <= issue_position + 2'd1;
       end
       write_enable <= write_enable_next;
-      drain_ready <= burst_ending ? ready_ending : ready_kept;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    drain_ready <= room_kept || (burst_ending && room_ending);
   end
 
   // entry state
@@ -154,17 +170,32 @@ module xfb_write_combiner
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       if (allocate && (allocate_entry == ENTRY_BITS'(e))) begin
-        entry_address[e] <= beat_address;
+        entry_address[e] <= {high_next, beat_low};
       end
     end
   end
 
-  // address of the next arriving beat
+  // The address of the next arriving beat is {high_next, beat_low}. Its increment is split
+  // at the 4 KB page, and the page number takes the carry out of the offset a cycle later,
+  // which keeps the offset bits out of its carry chain. A registered flag tells that the
+  // six low bits of the page number are all ones, which shortens the chain again. A load
+  // sets both from the value loaded.
+  assign high_next[17:12] = beat_high[17:12] + 6'(beat_carry);
+  assign high_next[47:18] = beat_high[47:18] + 30'(beat_carry && pages_full);
+
   always_ff @(posedge clk) begin
     if (address_load) begin
-      beat_address <= start_address;
-    end else if (drain_rvalid) begin
-      beat_address <= beat_address + 1'b1;
+      beat_low <= start_address[11:5];
+      beat_high <= start_address[47:12];
+      beat_carry <= 1'b0;
+      pages_full <= &start_address[17:12];
+    end else begin
+      if (drain_rvalid) begin
+        beat_low <= beat_low + 1'b1;
+      end
+      beat_high <= high_next;
+      beat_carry <= drain_rvalid && (&beat_low);
+      pages_full <= &high_next[17:12];
     end
   end
 
@@ -190,5 +221,23 @@ module xfb_write_combiner
 
   beat_has_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     allocate |-> (used != COUNT_BITS'(ENTRIES)) || burst_done);
+
+`ifndef SYNTHESIS
+  // unsplit copy of the beat address, checked from the first load after reset on
+  logic [47:5] beat_address;
+  bit          address_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (address_load) begin
+      beat_address <= start_address;
+      address_seen <= (rst_n === 1'b1);
+    end else if (drain_rvalid) begin
+      beat_address <= beat_address + 1'b1;
+    end
+  end
+
+  beat_address_split: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    address_seen |-> ({high_next, beat_low} == beat_address) && (pages_full == &beat_high[17:12]));
+`endif
 
 endmodule

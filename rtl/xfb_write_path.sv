@@ -35,7 +35,7 @@ module xfb_write_path
 );
 
   localparam int ENTRY_BITS = (WRITE_COMBINE_ENTRIES > 1) ? $clog2(WRITE_COMBINE_ENTRIES) : 1;
-  localparam int SELECT_BITS = $clog2(STREAMS * WRITE_COMBINE_ENTRIES * 4);
+  localparam int ENTRIES = STREAMS * WRITE_COMBINE_ENTRIES;
 
   logic [STREAMS-1:0][BEAT_BITS-1:0]                        read_data;
   logic [STREAMS-1:0][WRITE_COMBINE_ENTRIES-1:0][3:0]       write_enable;
@@ -48,8 +48,12 @@ module xfb_write_path
   logic [STREAMS-1:0][47:5]                                 offer_address;
   logic [STREAMS-1:0][1:0]                                  offer_last;
   logic [STREAMS-1:0]                                       combiner_empty;
-  logic [SELECT_BITS-1:0]                                   select;
-  logic                                                     load;
+  logic [3:0]                                               lane_load;
+  logic [3:0]                                               lane_hold;
+  logic [1:0][ENTRIES-1:0]                                  next_entry_select;
+  logic [1:0][3:0]                                          next_beat_select;
+  logic [3:0][ENTRIES-1:0]                                  entry_select;
+  logic [3:0][3:0]                                          beat_select;
   logic                                                     arbiter_idle;
   logic [3:0][STREAMS-1:0][WRITE_COMBINE_ENTRIES-1:0][3:0]  slot_clk;
   logic [3:0]                                               wdata_clk;
@@ -81,8 +85,27 @@ module xfb_write_path
   end
 
   // Each group gates the entry bytes and w register bytes of its eight lanes together, so
-  // the late load enable reaches four gates and not thirty-two.
+  // the late load enable reaches four gates and not thirty-two. The group registers the
+  // decoded select for both outcomes of load, and load and its complement, and picks
+  // after the flops. The ready inputs then reach no select flop, and no select flop
+  // drives lanes of another group.
   for (genvar g = 0; g < 4; g++) begin : g_group
+    logic                    loaded;
+    logic                    held;
+    logic [1:0][ENTRIES-1:0] entry_choice;
+    logic [1:0][3:0]         beat_choice;
+
+    always_ff @(posedge clk_group[g]) begin
+      loaded <= lane_load[g];
+      held <= lane_hold[g];
+      entry_choice <= next_entry_select;
+      beat_choice <= next_beat_select;
+    end
+
+    assign entry_select[g] = {ENTRIES{loaded}} & entry_choice[1]
+                           | {ENTRIES{held}} & entry_choice[0];
+    assign beat_select[g] = {4{loaded}} & beat_choice[1] | {4{held}} & beat_choice[0];
+
     for (genvar s = 0; s < STREAMS; s++) begin : g_stream
       for (genvar e = 0; e < WRITE_COMBINE_ENTRIES; e++) begin : g_entry
         for (genvar b = 0; b < 4; b++) begin : g_beat
@@ -98,7 +121,7 @@ module xfb_write_path
 
     xfb_clock_gate u_wdata_gate (
       .clk         (clk_group[g]),
-      .enable      (load),
+      .enable      (lane_load[g]),
       .test_enable (scan_en),
       .gated_clk   (wdata_clk[g])
     );
@@ -113,40 +136,43 @@ module xfb_write_path
     end
 
     xfb_combine_lane #(.WRITE_COMBINE_ENTRIES(WRITE_COMBINE_ENTRIES)) u_combine_lane (
-      .slot_clk  (slot_clk[n / 8]),
-      .wdata_clk (wdata_clk[n / 8]),
-      .read_byte (read_byte),
-      .select    (select),
-      .wdata     (axi_wdata[8 * n +: 8])
+      .slot_clk     (slot_clk[n / 8]),
+      .wdata_clk    (wdata_clk[n / 8]),
+      .read_byte    (read_byte),
+      .entry_select (entry_select[n / 8]),
+      .beat_select  (beat_select[n / 8]),
+      .wdata        (axi_wdata[8 * n +: 8])
     );
   end
 
   xfb_write_arbiter #(.WRITE_COMBINE_ENTRIES(WRITE_COMBINE_ENTRIES)) u_write_arbiter (
-    .clk            (clk_group[2]),
-    .rst_n          (rst_n),
-    .offer_valid    (offer_valid),
-    .offer_second   (offer_second),
-    .offer_entry    (offer_entry),
-    .offer_address  (offer_address),
-    .offer_last     (offer_last),
-    .grant          (grant),
-    .burst_done     (burst_done),
-    .burst_ending   (burst_ending),
-    .select         (select),
-    .load           (load),
-    .response_error (response_error),
-    .idle           (arbiter_idle),
-    .axi_awid       (axi_awid),
-    .axi_awaddr     (axi_awaddr),
-    .axi_awlen      (axi_awlen),
-    .axi_awvalid    (axi_awvalid),
-    .axi_awready    (axi_awready),
-    .axi_wlast      (axi_wlast),
-    .axi_wvalid     (axi_wvalid),
-    .axi_wready     (axi_wready),
-    .axi_bid        (axi_bid),
-    .axi_bresp      (axi_bresp),
-    .axi_bvalid     (axi_bvalid),
+    .clk               (clk_group[2]),
+    .rst_n             (rst_n),
+    .offer_valid       (offer_valid),
+    .offer_second      (offer_second),
+    .offer_entry       (offer_entry),
+    .offer_address     (offer_address),
+    .offer_last        (offer_last),
+    .grant             (grant),
+    .burst_done        (burst_done),
+    .burst_ending      (burst_ending),
+    .lane_load         (lane_load),
+    .lane_hold         (lane_hold),
+    .next_entry_select (next_entry_select),
+    .next_beat_select  (next_beat_select),
+    .response_error    (response_error),
+    .idle              (arbiter_idle),
+    .axi_awid          (axi_awid),
+    .axi_awaddr        (axi_awaddr),
+    .axi_awlen         (axi_awlen),
+    .axi_awvalid       (axi_awvalid),
+    .axi_awready       (axi_awready),
+    .axi_wlast         (axi_wlast),
+    .axi_wvalid        (axi_wvalid),
+    .axi_wready        (axi_wready),
+    .axi_bid           (axi_bid),
+    .axi_bresp         (axi_bresp),
+    .axi_bvalid        (axi_bvalid),
     .axi_bready     (axi_bready)
   );
 
