@@ -17,13 +17,17 @@ reports, the protocol models (``make model``, described in *Bunbury-XFB protocol
 models*) and the sign-off command. Where something is not covered yet, the cell says
 so. All twelve bench runs pass on the RTL, and the rate of one stream reads 6.000
 cycles per triangle against the goal of 6 (bench run ``single_stream``, since run 04).
+At the 1.2 GHz grade the bench runs at both core periods, with the registers run judged
+as section `The 1.2 GHz speed grade`_ describes.
 Rows CG-1 to CG-6 come from the review of the one change after RTL freeze, the SRAM
 clock gating (*Bunbury-XFB specification*, section Change after freeze). Rows EC-1 to
 EC-4 come from the review of ECO 1, the grid over the descriptor banks (*Bunbury-XFB
 specification*, section Change after release 1.0), which was reviewed in its first,
 block-wide form. Rows AR-1 to AR-9 come from the review of the area and power recovery
-of release 1.2 (*Bunbury-XFB specification*, section Change after release 1.1). Figures
-of layout runs name the run, and the runs are listed in the table of runs.
+of release 1.2 (*Bunbury-XFB specification*, section Change after release 1.1). Rows
+SG-1 to SG-5, in their own section below, come from the review of the 1.2 GHz speed
+grade. Figures of layout runs name the run, and the runs are listed in the table of
+runs.
 
 .. list-table::
    :header-rows: 1
@@ -428,3 +432,104 @@ of layout runs name the run, and the runs are listed in the table of runs.
      - ECO 1's two M8 straps are part of the floorplan's grid script, and M9 is as
        released.
      - run record 15 (M9 compared in the DEF)
+
+The 1.2 GHz speed grade
+=======================
+
+Release 2.0 runs ``core_clk`` at 0.833 ns (*Bunbury-XFB specification*, section Change
+after release 1.2: the 1.2 GHz speed grade). The plan for the grade was reviewed by
+working its cases at the new period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - SG-1
+     - Eight outstanding bursts per stream keep the workload's rate only while every
+       write response comes within 124 core cycles of its AW handshake. At 0.833 ns
+       that is 103 ns, where it was 124 ns. A crossbar that still answers in 124 ns
+       takes 149 cycles and gives 14.355 cycles per triangle instead of 12. The
+       rate of one stream needs faster responses still, and the plan gave it without
+       that condition.
+     - serious
+     - Eight places stay, so the bound stays at 124 cycles. The interface states it
+       in cycles and in nanoseconds at both grades, with the measured rates, and gives
+       the one-stream goal with its condition (responses within 20 cycles). No RTL
+       change for the grade adds a cycle to the loop from the grant through the B
+       handshake to a free place.
+     - ``make response``: the workload with responses at 124 cycles (12.000) and at
+       149 cycles (rate recorded), and one stream at 16 to 60 cycles; the count of the
+       loop's cycles in *Bunbury-XFB specification*, section Rate. The write path is
+       still being changed, and the loop is counted again on its RTL.
+   * - SG-2
+     - A counter that software clears, split at bit 16 with a registered carry, takes
+       a wrong value when a clear meets a pending carry: a clear in the cycle after the
+       low half wraps leaves 0x0001_0000 instead of 0.
+     - serious
+     - No counter that software can clear or write is split. The condition of an
+       increment is registered and one whole increment is applied a cycle later, and
+       ``OFFSET`` takes a commit whole in the cycle after the decision. The interface
+       restates the collision rules by the cycle of the event. Every load of a split
+       value sets its carry state, and an assertion compares each split register with
+       an unsplit copy.
+     - the assertions of the split registers in every bench run: ``remaining_split``
+       in the stream state, and the copies of ``PATCH_SEQUENCE`` and of the head record
+       in the patch tracker. Those of the write path are not written yet. No counter
+       has a low half, so no directed test of a clear after a low-half wrap is needed.
+   * - SG-3
+     - The core reset's 32 cycles must cover its synchronizer and one register
+       handshake round trip, 12 core and 8 fabric cycles. At 0.833 ns that is 26.0 ns
+       against 32 x 0.833 = 26.7 ns, so one more core cycle in the register path would
+       overrun it. The locked reset bench runs only at 1.0 ns.
+     - serious if the register path gains a core cycle
+     - The table of minimum lengths is recomputed at the grade's clock ratio from the
+       grade's RTL, which adds no cycle to the handshake. The lengths stay 32 core and
+       16 fabric cycles (the fabric reset needs 29.5 ns of its 32 ns). A reset test of
+       the project's own runs at 0.833 ns beside the locked one.
+     - ``make reset-grade``: each reset alone and both together at their minimum
+       lengths against every cycle of a register handshake, at 0.833 ns, on the RTL
+       and on the netlists
+   * - SG-4
+     - Registering ``axi_awready``, the start of the worst paths at 0.833 ns, would
+       delay the block's view of an AW handshake by a cycle. ``axi_awvalid`` would
+       stay high with the same address, a ready crossbar would take a second AW, and
+       every later burst's data would land one burst off.
+     - minor
+     - The ready inputs keep a short path that only enables loads. The next AW, the
+       grant and the round-robin step are computed ahead from registered state. Only
+       the B inputs may be registered.
+     - the bench's AXI protocol checks at both core periods (``make sim``). The path
+       report of ``axi_awready`` belongs in the run record of the grade's RTL, which is
+       not written yet.
+   * - SG-5
+     - The plan bounded the ``bist_`` ports by 1.0 ns, while the grade bounds crossings
+       and asynchronous inputs by 0.833 ns. Its census of short paths in release 1.2's
+       sign-off at 1.0 GHz counted those below 162 ps of slack, where the grade's
+       +10 ps target puts the line at 172 ps (167 ps of period less 5 ps of
+       uncertainty, plus 10 ps).
+     - minor
+     - Crossings and asynchronous inputs are bounded by one core period in each grade,
+       taken from the single setting of the period in the constraints. The census is
+       given at the grade's target on the trial placement: 164 endpoints below +10 ps.
+     - the sign-off ``sdc`` and ``exceptions`` checks at the grade, which passed on the
+       trial layout (43 of 43 and 3 of 3 items); the trial's path census (run record 16)
+
+The bench runs twelve tests at each core period, 0.833 and 1.0 ns, with ``fabric_clk``
+at 2 ns. At 0.833 ns its ``registers`` run fails in the simulator, on release 1.2's RTL
+as on the grade's, while the sign-off's own bench run passed it. The run's idle-window
+check counts beats still queued at the vertex source as work in the block, which holds
+only while fabric edges fall on every second core edge. At the ratio of 1:2.4 fifteen
+``STATUS`` reads sample a cycle in which the block is truly idle (a strip's trailing
+pair held, no vertex inside) and are flagged. The block behaves alike in core cycles at
+both ratios. At 0.833 ns ``make sim`` therefore judges the run with the project's idle
+probe, which checks each ``STATUS`` read and each write of an idle register against the
+core cycles that it can have sampled, and which fails on two faulty copies of the idle
+term, one that ignores outstanding writes and one set 20 cycles late. The locked idle-window sweep also weakens at
+0.833 ns: it has no write refused while ``ENABLE`` is clear (20 at 1.0 ns) and reads
+``STATUS`` 175 times during drains (225 at 1.0 ns). That coverage is not recovered at
+the grade's ratio, and row DR-10 rests on the 1.0 ns run for it.

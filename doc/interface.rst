@@ -31,7 +31,7 @@ driven by a ``BUFx4_ASAP7_75t_R`` and every output is loaded with 5 fF.
      - 1
      - 
      - 
-     - 1.0 ns
+     - 0.833 ns (1.0 ns up to release 1.2)
    * - ``core_rst_n``
      - in
      - 1
@@ -306,30 +306,31 @@ driven by a ``BUFx4_ASAP7_75t_R`` and every output is loaded with 5 fF.
      - in
      - 1
      - asynchronous
-     - 1.0 ns max delay
+     - one core period, max delay
      - synchronized inside
    * - ``bist_done``
      - out
      - 1
      - asynchronous
-     - 1.0 ns max delay
+     - one core period, max delay
      - registered on ``core_clk``
    * - ``bist_fail``
      - out
      - 1
      - asynchronous
-     - 1.0 ns max delay
+     - one core period, max delay
      - registered on ``core_clk``
    * - ``bist_fail_map``
      - out
      - 10
      - asynchronous
-     - 1.0 ns max delay
+     - one core period, max delay
      - registered on ``core_clk``
 
-The budgets on ``core_clk`` and ``fabric_clk`` hold in ``func`` and ``bist``. In
-``shift`` only the scan ports are timed, the functional inputs are held constant by
-the tester and the functional outputs are not strobed. In ``capture`` every port is
+The budgets are the same at 1.2 GHz as they were at 1.0 GHz. The budgets on
+``core_clk`` and ``fabric_clk`` hold in ``func`` and ``bist``. In ``shift`` only the
+scan ports are timed, the functional inputs are held constant by the tester and the
+functional outputs are not strobed. In ``capture`` every port is
 timed at 40% of the 5 ns period on the aligned scan clocks.
 
 Vertex link
@@ -538,11 +539,8 @@ Outstanding writes and responses
 - ``axi_bid`` names the stream. A ``axi_bresp`` of 2'b10 or 2'b11 increments that
   stream's ``RESPONSE_ERROR_COUNT``, and 2'b00 or 2'b01 does nothing. The data is
   never written again.
-- The full rate of four streams (section `Throughput and latency`_) needs every write
-  response within 124 cycles of its AW handshake. This bound rests on full 128-byte
-  bursts, which a stream issues while it is saturated. The rate of one stream is
-  specified for responses within a shorter bound, given in that section, because its
-  bursts are shorter. Later responses slow a stream down and are not an error.
+- The rates of section `Throughput and latency`_ hold only while every write response
+  comes within the bounds of section `Write response time`_.
 - The partner answers every burst once, with the ``axi_bid`` of an outstanding burst.
   It is reset with ``core_rst_n``, so no response to a burst issued before a core reset
   arrives after it.
@@ -550,8 +548,10 @@ Outstanding writes and responses
 Throughput and latency
 ======================
 
-The testbench measures these figures on the ports. The rate and the latency are held
-to limits, and the rate of one stream is a goal.
+The testbench measures these figures on the ports, at core periods of 0.833 ns and
+1.0 ns with ``fabric_clk`` at 2 ns. The rate and the latency are held to limits, and
+the rate of one stream is a goal. The figures are in core cycles and are the same at
+both periods.
 
 .. list-table::
    :header-rows: 1
@@ -584,10 +584,7 @@ to limits, and the rate of one stream is a goal.
      - 6.000 (run ``single_stream``)
 
 The testbench prints them as ``FIGURE cycles_per_triangle``, ``FIGURE
-write_latency_cycles`` and ``FIGURE single_stream_cycles_per_triangle``. The rate of
-one stream is specified only for write responses within 16 cycles of their AW
-handshake, because its bursts are short (*Bunbury-XFB specification*, section Write
-arbiter).
+write_latency_cycles`` and ``FIGURE single_stream_cycles_per_triangle``.
 
 A triangle meets contention when any step of it waits for a resource that other work
 holds. That includes a vertex-cache read of its stream meeting a beat write, which
@@ -597,6 +594,89 @@ for the arbiter or for another burst on the W channel, and ``axi_awready`` or
 ``axi_wready`` low. For example, one-beat vertices on consecutive cycles with one
 stream enabled meet vertex-cache writes, and their triangles take 16 cycles in the
 ``latency`` run, which counts them outside the figure.
+
+Write response time
+-------------------
+
+A stream has eight places for outstanding bursts, and each burst holds its place for
+four cycles more than the time from its AW handshake to its B handshake
+(*Bunbury-XFB specification*, section Rate). The rates above therefore hold only while
+the write responses come quickly enough. The bounds are counted in core cycles from the
+AW handshake, so in nanoseconds they shrink with the core period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 25 25
+
+   * - rate
+     - response within
+     - 1.2 GHz (0.833 ns)
+     - 1.0 GHz (release 1.x)
+   * - 12 cycles per triangle, four streams
+     - 124 cycles
+     - 103 ns
+     - 124 ns
+   * - 6 cycles per triangle, one stream
+     - 20 cycles
+     - 16.7 ns
+     - 20 ns
+
+The four-stream bound rests on full 128-byte bursts, which a saturated stream issues.
+One stream writes a triangle in six cycles and its W channel is idle half of the time,
+so most of its bursts carry one or two beats and its eight places cover a much shorter
+time. Later responses slow the block down and are not an error. A crossbar that still
+answers in 124 ns takes 149 cycles at 1.2 GHz, the last row of the table below.
+
+With every response held at a fixed time after its AW handshake, the rates measured at
+0.833 ns are the following. ``make response`` repeats the runs at 124 and 149 cycles and
+those of one stream.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - response after AW (cycles)
+     - cycles per triangle, four streams
+     - cycles per triangle, one stream
+   * - 16 and 20
+     -
+     - 6.000
+   * - 22
+     -
+     - 6.167
+   * - 24
+     -
+     - 6.232
+   * - 28
+     -
+     - 6.320
+   * - 32
+     -
+     - 6.744
+   * - 40
+     -
+     - 8.189
+   * - 60
+     -
+     - 11.973
+   * - 124
+     - 12.000
+     -
+   * - 125
+     - 12.093
+     -
+   * - 126
+     - 12.185
+     -
+   * - 128
+     - 12.375
+     -
+   * - 136
+     - 13.125
+     -
+   * - 149
+     - 14.355
+     -
 
 Registers
 =========
@@ -796,8 +876,9 @@ A write to ``STATUS`` is never an error.
 Collisions
 ==========
 
-Where two requests meet on one register or resource in the same cycle, the outcome is
-as follows. Entries marked internal are not seen at the ports except as timing.
+Where two requests meet on one register or resource, the outcome is as follows. Cycles
+are ``core_clk`` cycles, and an access is performed in the cycle that section
+`Access`_ defines. Entries marked internal are not seen at the ports except as timing.
 
 .. list-table::
    :header-rows: 1
@@ -806,28 +887,39 @@ as follows. Entries marked internal are not seen at the ports except as timing.
    * - resource
      - requests
      - outcome
-   * - counter
-     - clear by a write and increment in the same core cycle
-     - The counter reads 1 afterwards: the event is counted after the clear. An event
-       in an earlier cycle is counted before it. ``OVERFLOW_COUNT``,
-       ``TRIANGLE_COUNT`` and ``RESPONSE_ERROR_COUNT`` register both the event and
-       the clear and update one cycle after them, so a read performed in the cycle
-       after an event still returns the count without it.
+   * - ``OVERFLOW_COUNT``, ``TRIANGLE_COUNT``, ``RESPONSE_ERROR_COUNT``
+     - clear performed in cycle t and an event in cycle t
+     - Both are registered and applied at the end of cycle t+1, so the counter reads 1
+       from cycle t+2. An event in cycle t-1 or earlier is counted before the clear,
+       and one in cycle t+1 or later after it. A read performed in cycle t+1 returns
+       the count without the event of cycle t and without the clear. The event is the
+       commit or rollback decision for the first two counters, and the cycle after the
+       B handshake for ``RESPONSE_ERROR_COUNT``.
+   * - ``LINK_ERROR_COUNT``
+     - clear and a link error in the same cycle
+     - The counter reads 1 from the next cycle.
    * - counter at 0xFFFF_FFFF
      - increment
      - The counter stays at 0xFFFF_FFFF.
    * - ``STATUS.LINK_ERROR``
      - write-1-clear and a new link error in the same cycle
      - The bit stays set.
-   * - any register
+   * - ``OFFSET``
+     - commit decided in cycle t
+     - ``OFFSET`` advances by 96 at the end of cycle t+1, together with
+       ``TRIANGLE_COUNT``, so a read performed in cycle t or t+1 returns the value from
+       before the commit.
+   * - ``BASE``, ``SIZE``, ``OFFSET``
+     - register write and commit
+     - Cannot meet. The write is performed only while ``CTRL.ENABLE`` is 0 and
+       ``STATUS.IDLE`` is 1, and ``STATUS.IDLE`` reads 0 from before the decision until
+       the triangle's beats are written to memory.
+   * - any other register
      - AHB read and a core update in the same cycle
      - The read returns the value from before that cycle's update.
-   * - ``OFFSET``, ``remaining``
-     - register write and commit
-     - Cannot meet: the write is refused unless the block is disabled and idle.
    * - ``AXI_ATTR``
      - register write and a waiting AW
-     - Cannot meet, for the same reason.
+     - Cannot meet, for the same reason as a stream register.
    * - ``CTRL.ENABLE``
      - write clearing it and a vertex partly received
      - The vertex is finished (section `Disabling in the middle of a vertex`_).
@@ -897,58 +989,93 @@ Minimum lengths
 ---------------
 
 Both clocks must run during either reset. ``core_rst_n`` must stay low for at least
-32 ``core_clk`` cycles and ``fabric_rst_n`` for at least 16 ``fabric_clk`` cycles.
+32 ``core_clk`` cycles and ``fabric_rst_n`` for at least 16 ``fabric_clk`` cycles, in
+both speed grades.
 
 A reset must outlast its own synchronizer and one complete four-phase handshake
 across the domains, so that on release neither side holds a request or an
 acknowledge from before the reset. Each crossing counts the synchronizer depth of two
-plus one cycle of the receiving clock for the arbitrary phase.
+plus one cycle of the receiving clock for the arbitrary phase. The steps are counted
+from the RTL, and the same counts hold in both grades.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20
+   :widths: 52 16 16 16
 
    * - step of the register handshake
-     - time
-   * - request rises, seen by the core (3 core cycles)
+     - cycles
+     - 1.2 GHz
+     - 1.0 GHz
+   * - request rises, seen by the core
+     - 3 core
+     - 2.5 ns
      - 3 ns
    * - core copies the request, performs the access and raises the acknowledge
-       (2 core cycles)
+     - 2 core
+     - 1.67 ns
      - 2 ns
-   * - acknowledge seen by the front end (3 fabric cycles)
+   * - acknowledge seen by the front end
+     - 3 fabric
+     - 6 ns
      - 6 ns
    * - front end lowers the request
+     - 1 fabric
+     - 2 ns
      - 2 ns
    * - request fall seen by the core
+     - 3 core
+     - 2.5 ns
      - 3 ns
    * - core lowers the acknowledge
+     - 1 core
+     - 0.83 ns
      - 1 ns
    * - acknowledge fall seen by the front end
+     - 3 fabric
+     - 6 ns
      - 6 ns
    * - front end idle
+     - 1 fabric
+     - 2 ns
      - 2 ns
    * - round trip
+     - 9 core, 8 fabric
+     - 23.5 ns
      - 25 ns
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 36 16 16 16 16
 
    * - 
-     - ``core_rst_n``
-     - ``fabric_rst_n``
+     - ``core_rst_n``, 1.2 GHz
+     - ``core_rst_n``, 1.0 GHz
+     - ``fabric_rst_n``, 1.2 GHz
+     - ``fabric_rst_n``, 1.0 GHz
    * - reset synchronizer assertion (3 cycles)
+     - 2.5 ns
      - 3 ns
      - 6 ns
+     - 6 ns
    * - one round trip
+     - 23.5 ns
      - 25 ns
+     - 23.5 ns
      - 25 ns
    * - sum
+     - 26.0 ns
      - 28 ns
+     - 29.5 ns
      - 31 ns
    * - minimum, rounded up to a power of two of cycles
+     - 32 cycles (26.7 ns)
      - 32 cycles (32 ns)
      - 16 cycles (32 ns)
+     - 16 cycles (32 ns)
+
+At 1.2 GHz the core reset's sum of 12 core and 8 fabric cycles leaves 0.67 ns of its
+32 cycles, less than one core cycle. One more core cycle anywhere in the register
+handshake would therefore need a longer core reset.
 
 End of reset
 ------------
@@ -996,10 +1123,12 @@ The start clears ``bist_done``, ``bist_fail`` and ``bist_fail_map``.
 
 The run tests the macros one at a time in the order of their numbers, with March C-
 on a solid (all zeros) and then a checkerboard background. ``bist_done`` rises within
-16,384 ``core_clk`` cycles of the start. ``bist_fail_map[i]`` is set when macro i failed
-any compare, and ``bist_fail`` is the OR of the map. The three outputs are registered
-and static once ``bist_done`` is high, until the next start or a core reset, and they
-are readable in ``STATUS``.
+16,384 ``core_clk`` cycles of the start. In the testbench it rises 11,530 cycles after
+``bist_start`` rises, one cycle later than the 11,529 of release 1.x, because the
+collars of release 2.0 flag a mismatch a cycle after the compare. ``bist_fail_map[i]``
+is set when macro i failed any compare, and ``bist_fail`` is the OR of the map. The
+three outputs are registered and static once ``bist_done`` is high, until the next
+start or a core reset, and they are readable in ``STATUS``.
 
 .. list-table::
    :header-rows: 1

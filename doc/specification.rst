@@ -6,7 +6,9 @@ Bunbury-XFB is the transform-feedback primitive re-splitter of the desktop GPU.
 It takes tessellated triangle strips from the domain-shader stage, cuts them into
 whole triangles and writes every triangle to up to four transform-feedback streams
 in memory through one AXI4 write master. A triangle is written to every enabled
-stream or to none. The block is the single flat level ``xfb`` in ASAP7 at 1.0 GHz.
+stream or to none. The block is the single flat level ``xfb`` in ASAP7. Release 2.0
+runs it at 1.2 GHz (`Change after release 1.2: the 1.2 GHz speed grade`_), and releases
+1.0 to 1.2 at 1.0 GHz.
 It is hardened once and placed eight times on the chip, one copy per shader engine.
 It contains ten SRAM macros and about 52,000 placed standard cells (see `Sizing`_).
 
@@ -29,13 +31,21 @@ written into its own stream's cache at the vertex's slot.
 The ring decouples the link from triangle assembly. A slot is released once every
 enabled splitter has taken its vertex, and the two trailing vertices that assembly
 still needs are held in registers from then on, so the link can run up to 64
-vertices ahead of assembly.
+vertices ahead of assembly. The patch tracker shows one vertex at a time to the
+splitters and keeps the set of enabled streams that still owe a take of it. The set is
+loaded from ``STREAM_EN`` whenever a vertex is shown, so the release does not depend on
+``STREAM_EN`` itself. ``STREAM_EN`` changes only while the block is idle, when no vertex
+is shown. The free and queued counts of the ring, and the flags drawn from them (one
+slot free, two slots free, ring empty, a vertex queued), are prepared for both outcomes
+of the release, and the release only selects between them.
 
 The input register is sliced by byte lane. Byte lane n of ``vin_data`` is registered
 under its own pins, in the stripe of lanes 8g to 8g+7 (see `Floorplan`_). A skid
-buffer behind the register lets ``vin_ready`` come from a flop. The vertex input also
-checks the link protocol and drops or trims malformed vertices (*Bunbury-XFB
-interface*, section Link errors).
+buffer behind the register lets ``vin_ready`` come from a flop. The flop's next value is
+prepared from flops for three cases (no beat at the head, a head beat that ends a
+vertex, any other head beat), and the beat at the port only selects among them. The
+vertex input also checks the link protocol and drops or trims malformed vertices
+(*Bunbury-XFB interface*, section Link errors).
 
 Descriptor queue
 ----------------
@@ -73,6 +83,15 @@ slot, so records keep their order, and check that a refill never meets the buffe
 push in one bank. They run in every simulation of the RTL. The testbench does not
 observe the queue itself.
 
+A pop is decided late in its cycle, so it drives few loads. The head register's patch
+field always loads the patch of the front record. After a pop the
+head's patch is that of the second record, which the next register holds too, so in
+the cycle after a pop the patch is read from the next register. ``PATCH_SEQUENCE`` is
+kept the same way, as the patch popped in the previous cycle or else the value held
+before, and it reads exactly as a register loaded at the pop would. Assertions compare
+the head record and ``PATCH_SEQUENCE`` with such registers, and the set of streams that
+still owe a take with the takes seen since the vertex was shown.
+
 Splitters
 ---------
 
@@ -102,6 +121,19 @@ v[k], and for odd k they hold v[k-1], v[k-2] and v[k]. v[k] is loaded into the
 register of v[k-2] no earlier than the cycle in which v[k-2] is written, so the two
 registers take turns as the older and the newer vertex.
 
+The splitter's decisions start from flops. The stripe register's slot is compared with
+the shown vertex, the vertex in assembly and the next vertex to be shown, and each
+compare is registered from the slots' next values. The shown vertex changes only in a
+cycle marked by ``vertex_new``, and then to the slot that ``upcoming_slot`` held, so the
+compare for either outcome is ready a cycle ahead. The conditions for the three PPB
+writes of a triangle and for the fetch of v[k] are registered from the next state in
+the same way, so the write strobe at the PPB port depends only on flops and on the
+PPB's room for v[k-2]. Copies of the busy flag and of the read flag drive the cache
+enable and the 256 data selects, so that their buffer trees stay off the take. None of
+this changes a cycle of the splitter. Ten assertions compare each registered condition
+with its direct form wherever it is used, and check that v[k] is never fetched before
+v[k-2] is written.
+
 Partial-primitive buffer
 ------------------------
 
@@ -115,44 +147,65 @@ The second condition keeps a rollback from discarding beats of the next triangle
 it makes every triangle start at the commit pointer, so each beat is written at the
 commit pointer plus its position.
 
+The drain request comes late from the write combiner and the splitter's write, so the
+drain pointer's next value and both outcomes of its pending compare (another committed
+beat left after this read, or without a read) are prepared from flops, and the read
+only selects. After a rollback the room is counted from the commit pointer. That room
+is registered a cycle ahead for both outcomes of a drain read, which is the only thing
+that can change it, because decisions are at least four cycles apart. An assertion
+checks the registered room at every rollback.
+
 Commit and rollback
 -------------------
 
 The commit unit registers which enabled streams have written the triangle and
-decides in the cycle after the last of them. Each stream keeps
-``remaining = SIZE - OFFSET`` in a signed register, so an ``OFFSET`` above ``SIZE``
-reads as no space. A triangle needs 96 bytes (three 32-byte vertices) in every enabled
-stream.
+decides in the cycle after the last of them. A triangle needs 96 bytes (three 32-byte
+vertices) in every enabled stream. The unit keeps a copy of ``STREAM_EN``, a cycle
+behind the register. ``STREAM_EN`` changes only while the block is idle, so the
+lag is never seen, and an assertion checks the copy whenever a triangle is in
+progress.
 
-The decision takes exactly one core cycle. Each stream holds the compare of its
-``remaining`` against 96 in a flop, computed from the registered ``remaining`` and, in
-a commit cycle, from the value that ``remaining`` takes at its end. In the decision
-cycle the commit unit forms the AND of these flags across the enabled streams, and
-the PPBs and stream states select their next values, which are loaded in all four
-stripes at the end of the same cycle. The next values (``OFFSET + 96``,
-``remaining - 96``, pointer plus three) are precomputed from registered state, so the
-cycle holds only the reduction and the selects. The commit unit has no region
-constraint. Its paths to the pointer registers are listed in the commit path report
-that ``make timing-<stage>`` writes for a layout stage.
+The decision takes exactly one core cycle. Each stream holds a space flag in a flop,
+and in the decision cycle the commit unit forms the AND of the flags across the
+enabled streams, and the PPBs select their next pointers (commit pointer plus three,
+or the write pointer back to the commit pointer), which are loaded in all four stripes
+at the end of the same cycle. The cycle holds only the reduction and the selects. The
+commit unit has no region constraint. Its paths to the pointer registers are listed in
+the commit path report that ``make timing-<stage>`` writes for a layout stage.
+
+The stream state takes the decision a cycle later. The commit is registered together
+with the counter events, and at the end of the cycle after the decision ``OFFSET``
+advances by one whole 96 bytes and ``TRIANGLE_COUNT`` by one. ``OFFSET`` is written by
+software, so it is never kept in parts. In each stream ``remaining = SIZE - OFFSET`` is
+formed in two registered steps, three 9-bit differences with their borrows and then
+the joined signed value, so an ``OFFSET`` above ``SIZE`` reads as no space. Six
+registered compares hold ``remaining`` against 3 to 18 beats (room for one to six
+triangles). A commit reaches these compares in the fifth cycle after its decision, so
+the space flag takes the compare that subtracts the commits they have not yet seen,
+including one being decided in that cycle. Every decision therefore sees the commits
+before it, although ``remaining`` lags them. A write of ``SIZE`` or ``OFFSET`` reaches
+the space flag in the fifth cycle after it, and such writes are performed only while
+the block is disabled and idle, so the lag ends long before the next decision. An
+assertion (``remaining_split``) compares ``remaining`` with the difference taken whole.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 60
+   :widths: 20 40 40
 
    * - decision
-     - action in every enabled stream
+     - end of the decision cycle, every enabled stream
+     - end of the next cycle
    * - commit
-     - commit pointer +3 beats, ``OFFSET`` +96, ``remaining`` -96,
-       ``TRIANGLE_COUNT`` +1
+     - commit pointer +3 beats
+     - ``OFFSET`` +96 and ``TRIANGLE_COUNT`` +1 in every enabled stream
    * - rollback
-     - write pointer returns to the commit pointer, and ``OVERFLOW_COUNT`` +1 in
-       each stream whose ``remaining`` was below 96
+     - write pointer returns to the commit pointer
+     - ``OVERFLOW_COUNT`` +1 in each enabled stream whose space flag was clear
 
 A splitter writes a triangle's three beats in three cycles, the decision comes in
 the cycle after the third write, and the splitter writes the first beat of its next
 triangle no earlier than the cycle after the decision. Consecutive decisions are
-therefore at least four cycles apart, and every decision sees the update of the one
-before it.
+therefore at least four cycles apart.
 
 Drain and write combining
 -------------------------
@@ -219,6 +272,15 @@ outstanding. The read in flight counts because its beat is in neither the PPB no
 entry. The register rules that build on this are in *Bunbury-XFB interface*, section
 Registers.
 
+A splitter counts as busy from the vertex that closes a triangle until the decision on
+it, and after a commit the PPB holds the beats until they drain, so ``STATUS.IDLE``
+reads 0 from before a decision until the triangle's beats are written to memory. No
+register write can therefore meet the update of ``OFFSET`` in the cycle after a
+decision, nor the five-cycle path from ``SIZE`` and ``OFFSET`` to the space flag. The
+patch tracker's set of streams that owe a take and the commit unit's copy of
+``STREAM_EN`` rest on the same rule, since ``STREAM_EN`` changes only while the block is
+disabled and idle.
+
 Units
 =====
 
@@ -237,7 +299,7 @@ Units
    * - patch tracker
      - ``xfb_patch_tracker``
      - 2 x ``fakeram_32x46``
-     - slot ring, records, descriptor queue
+     - slot ring, records, descriptor queue, ``PATCH_SEQUENCE``
    * - splitter (x4)
      - ``xfb_splitter``
      - ``fakeram7_64x256`` (vertex cache)
@@ -249,11 +311,11 @@ Units
    * - commit unit
      - ``xfb_commit``
      -
-     - one-cycle decision
+     - one-cycle decision, copy of ``STREAM_EN``
    * - stream state (x4)
      - ``xfb_stream_state``
      -
-     - base, size, offset, remaining, counters
+     - base, size, offset, remaining and its room compares, space flag, counters
    * - write path
      - ``xfb_write_path``
      -
@@ -290,11 +352,14 @@ across by a four-phase request and acknowledge handshake with held address, data
 write flag, and holds ``ahb_hreadyout`` low until the core side answers. It starts no
 access until the acknowledge of the previous one has fallen. The register file
 synchronizes the request and, in the first cycle in which it sees it, copies the held
-address, data and write flag into core flops. It performs the access in the next
-cycle and raises the acknowledge at the end of that cycle, so two core cycles pass
-from seeing the request to raising the acknowledge. The held address, data and write
-flag are not cleared by the fabric reset, so an access that the core is performing
-when the fabric resets keeps its own address and data. The core domain's
+address, data and write flag into core flops, together with the page and register
+selects decoded from the held address. It performs the access in the next cycle and
+raises the acknowledge at the end of that cycle, so two core cycles pass from seeing
+the request to raising the acknowledge. The access cycle starts from these flops, and
+each write strobe checks only the condition of its register, which gives the same
+result as the whole error decode because the selects are exclusive. The held address,
+data and write flag are not cleared by the fabric reset, so an access that the core is
+performing when the fabric resets keeps its own address and data. The core domain's
 reset state is synchronized into ``fabric_clk`` as a declared crossing.
 
 Clocks, resets and modes
@@ -420,12 +485,19 @@ Memory BIST
 -----------
 
 The memory BIST runs March C- with a solid (all zeros) and a checkerboard background
-on one macro at a time, at 1 GHz, so the macro under test is accessed in every cycle
-(`IR drop`_). The controller broadcasts a narrow command (address, operation,
+on one macro at a time, at the core clock, so the macro under test is accessed in every
+cycle (`IR drop`_). The controller broadcasts a narrow command (address, operation,
 background) to a collar at each macro. The collar drives its macro while
 ``bist_mode`` is set, compares the read data locally and keeps a sticky fail flag.
 The macro numbering, the start protocol and the result outputs are specified in
 *Bunbury-XFB interface*, section Memory BIST.
+
+The collar compares in the cycle after the read. The expected word has one value on its
+even bits and one on its odd bits, and both are registered a cycle ahead, so the
+compare starts from flops. The mismatch is registered before it sets the sticky flag.
+After the last operation the controller drains for five cycles (collar register, macro
+read, compare, mismatch flag, fail flag) before it raises ``bist_done``, one cycle more
+than in release 1.x. The interface gives the resulting time to ``bist_done``.
 
 Floorplan
 =========
@@ -693,7 +765,7 @@ The limit from a closing vertex's last input beat to its triangle's first W beat
      - 4
    * - PPB write of v[k], triangle written
      - 5
-   * - commit decision, pointers loaded
+   * - commit decision, PPB pointers loaded
      - 6
    * - first drain read
      - 7
@@ -708,7 +780,10 @@ The limit from a closing vertex's last input beat to its triangle's first W beat
 
 One cycle is spare. The table holds for a triangle that meets no contention. The
 figure, what counts as contention and the measured value are given in *Bunbury-XFB
-interface*, section Throughput and latency.
+interface*, section Throughput and latency. The changes for the 1.2 GHz grade move no
+step of the table. ``OFFSET`` and the counters take the commit in cycle 7, beside the
+path, and the splitter's registered conditions are prepared in the cycles before the
+ones they act in.
 
 Rate
 ----
@@ -723,11 +798,32 @@ one write and at most one read, and the link four beats.
 
 At saturation the PPBs hold a backlog, so each burst carries a full 128-byte line. A
 stream then produces one line every 16 cycles, and its eight places for outstanding
-bursts must each be free again within 8 x 16 = 128 cycles. A place is taken at the
-grant and can be granted again in the second cycle after the B handshake, which is
-four cycles more than the time from the AW handshake to the B handshake. The full
-rate therefore needs every write response within 124 cycles of its AW handshake, and
-it rests on full-line bursts. The interface states this bound.
+bursts must each be free again within 8 x 16 = 128 cycles. With R the number of cycles
+from the AW handshake to the B handshake, a place goes round this loop:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 15
+
+   * - step
+     - cycle
+   * - grant, select loaded
+     - 0
+   * - W register and AW loaded
+     - 1
+   * - AW at the port, handshake at the earliest
+     - 2
+   * - B handshake
+     - 2 + R
+   * - registered B handshake, outstanding count falls
+     - 3 + R
+   * - place granted again
+     - 4 + R
+
+A place is therefore held for R + 4 cycles, and the full rate needs every write
+response within 124 cycles of its AW handshake. The bound rests on full-line bursts and
+is counted in core cycles, so it is 103 ns at 1.2 GHz and was 124 ns at 1.0 GHz. The
+interface states it with the measured rates.
 
 IR drop
 -------
@@ -1024,6 +1120,88 @@ workload, that is at most 12.54 mW; setup at SS in func and bist at least +40 ps
 (+58.7 ps); hold at FF in every mode at least +5 ps (+5.7 ps); and the mean insertion
 delays of ``core_clk`` and ``fabric_clk`` at SS, TT and FF within 5 ps of the
 integration notes' table. The static IR targets are those of `IR drop`_.
+
+Change after release 1.2: the 1.2 GHz speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 is the 1.2 GHz speed grade of the block. ``core_clk`` runs at 833 ps at SS
+(0.63 V, 100 C), with 25 ps (3%) of setup uncertainty and 8 ps of hold uncertainty.
+``fabric_clk`` stays at 2 ns and asynchronous, scan shifts at 200 MHz and the memory
+BIST runs at the core clock. The port budgets keep their picoseconds (vertex link 400,
+AXI 550 and AHB 900 ps), and crossings and asynchronous inputs are bounded by one core
+period, 0.833 ns, which the constraints set in one place. The function, the ports, the
+register map, the outline, the pins and the M9 straps are those of release 1.2. The
+sign-off configuration is ``signoff/xfb_1200.toml`` with its locked limits in
+``signoff/xfb_1200.limits.toml``, and releases 1.0 to 1.2 rebuild from their own
+commits.
+
+Release 1.2's RTL, synthesized at 833 ps and placed, gave the census of short setup
+paths (func at SS, ideal clocks) that the RTL changes answer. It has 164 endpoints below
+the +10 ps target, the worst at -117.9 ps from ``axi_awready`` into the write arbiter,
+and 643 below +60 ps. Each change registers a late condition a cycle ahead or prepares
+both outcomes of a late select from flops, and each names its census line in its
+commit. The classes, with the worst slack of each in the census, are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - path class
+     - census worst (ps)
+     - change
+   * - ``axi_awready`` into the write arbiter and its W select
+     - -117.9
+     - in the write path (below)
+   * - splitter ``busy`` into the PPB drain (``drain_pending``, ``drain_pointer``)
+     - -84.0
+     - next drain pointer and pending compares from flops (`Partial-primitive buffer`_)
+   * - splitter stripe slot and tracker vertex slot into the head record,
+       ``PATCH_SEQUENCE`` and the vertex cache enable
+     - -80.6
+     - slot compares and PPB write and fetch conditions registered a cycle ahead
+       (`Splitters`_), head patch and ``PATCH_SEQUENCE`` as registered selects
+       (`Descriptor queue`_)
+   * - ring counts and flags (``ring_empty``, ``queued_any``, ``free_two``,
+       ``free_one``)
+     - -41.4
+     - counts prepared for both outcomes of the release, owed streams in place of
+       ``STREAM_EN`` (`Vertex ring`_)
+   * - PPB collar ``bist_fail``
+     - -28.7
+     - expected values and mismatch registered (`Memory BIST`_)
+   * - register write decode into ``OFFSET``, ``BASE``, ``SIZE`` and
+       ``LINK_ERROR_COUNT``
+     - -25.7
+     - selects decoded at capture, each strobe checks its own register (`Units`_)
+   * - commit into ``OFFSET``
+     - -16.0
+     - commit registered, ``OFFSET`` +96 whole a cycle after the decision
+       (`Commit and rollback`_)
+   * - ``remaining``
+     - +1.1
+     - two registered steps, six room compares, space flag counting unseen commits
+   * - ``vin_ready``
+     - +7.9
+     - chosen among three values prepared from flops (`Vertex ring`_)
+   * - ``STREAM_EN`` into the commit pointer and ``ppb_space``
+     - +9.6
+     - copy of ``STREAM_EN`` in the commit unit, registered room after a rollback
+   * - stream counters
+     - +14.1
+     - parallel-prefix increment of the whole counter
+
+No cycle figure changed. The workload reads 12.000 cycles per triangle, the write
+latency 11 cycles against the limit of 12, one stream 6.000 cycles per triangle, and the
+commit decision takes one cycle, at core periods of 0.833 and 1.0 ns alike. No change
+adds a cycle to the loop from the grant through the B handshake to a free place
+(`Rate`_). In the registers ``OFFSET`` takes a commit together with ``TRIANGLE_COUNT``,
+a cycle later than in release 1.x, and ``bist_done`` rises one cycle later than
+before. Fifteen simulation assertions check the properties that the changes rely on.
+No counter that software can clear or write is kept in parts.
+
+The write path's changes for the ``axi_awready`` class are described here, with their
+figures, when they are in the RTL. Paragraphs on the grade's clocking, static IR and
+placed size follow with the grade's layout.
 
 Protocol model
 ==============
