@@ -298,7 +298,8 @@ strap of the bump's net beneath it and to no strap of the other net (the strap p
 is given in *Bunbury-XFB specification*, section Power grid). The IR results assume
 exactly that pad, fed along each of those straps under it. M8 and M9 carry the
 block's power straps only (1.6 um wide at a 12.8 um pitch per net, with a second pair
-on M8 over the descriptor banks), and the chip reaches the block through M9 alone.
+in each pitch on M8 over the vertex caches and over the north band), and the chip
+reaches the block through M9 alone.
 
 The 3% per rail is the block's own share of the chip's drop budget, counted from its
 bumps down at 1.25 times the heavier of its functional and shift loads, and since

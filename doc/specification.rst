@@ -712,7 +712,8 @@ The supplies are VDD and VSS.
      - sparse straps, leaving most M7 tracks to signals
    * - M8
      - horizontal
-     - wide straps, power only, a second pair over the descriptor banks since ECO 1
+     - wide straps, power only, a second pair in each pitch over the vertex caches and
+       over the band
    * - M9
      - vertical
      - wide straps, power only, fed by the bumps
@@ -722,8 +723,21 @@ checkerboard, so the bumps of one rail repeat every 100 um in each direction. Th
 straps of each net on M8 and M9 repeat every 12.8 um, about a quarter of the bump
 pitch and a whole number of tracks, so every bump finds a strap of its own net within
 6.4 um of its centre. Strap widths are set in the power grid script against the IR
-budget below. ECO 1 adds a second pair of M8 straps over the descriptor banks
-(`Change after release 1.0: the grid over the descriptor banks`_).
+budget below.
+
+M8 carries a second pair of straps in each 12.8 um pitch over the vertex caches (four
+pairs, VDD from y = 9.5 to 47.9 um) and over the band (three pairs, VDD from 111.9 to
+137.5 um), across the whole core. In each such pitch VDD lies 6.42 um and VSS 9.02 um
+above the centre of the VSS strap below, so the band's pair at 124.7 and 127.3 um
+takes the place of ECO 1's pair over the descriptor banks (`Change after release 1.0:
+the grid over the descriptor banks`_) and still lands VSS on the top end of each bank's
+M7 VSS strap. At 1.2 GHz the worst drops of the workload and of BIST on the banks and
+on the corner vertex caches accrue mostly in the lateral run along M8 to the M9 strap
+under the nearest bump of the rail, about half of the drop at bank 0 and four fifths at
+vertex cache 0, so the second pairs go where that run is long and the load is dense.
+The primitive buffers' tier keeps one pair, because its loads stay at or below 2.1%
+with it. M8 carries no signal wire, so the pairs take no routing track, and M7 and the
+layers below keep their straps.
 
 The block lands on the chip's array at an offset that is not known in advance. The IR
 script therefore sweeps the array's offset in 5 um steps, 0 to 45 um in x and 0 to 95 um

@@ -58,6 +58,5 @@ set strap_m8 {1.6 1.0 12.8 2.0}
 set strap_m9 {1.6 1.0 12.8 4.0}
 set cut_pitch_m6_m7 {0.34 0.08}
 set cut_pitch_m8_m9 {0.114 0.114}
-# added M8 pair over the descriptor banks: offsets above a VSS strap, reach past the banks
-set bank_strap_offsets {VDD 6.42 VSS 9.02}
-set bank_strap_reach 25.0
+# second M8 pairs, offset of the first VDD strap and count: over the vertex caches, over the band
+set second_pairs_m8 {8.42 4 110.82 3}

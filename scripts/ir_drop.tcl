@@ -5,8 +5,10 @@
 # the design's DEF. The functional load needs the workload's dump for the SRAMs' access
 # rates, and for the cells' activity unless the sign-off power run's table is given. The
 # bist load takes both from a memory BIST run's dump over the march of IR_BIST_MACRO, the
-# macro under test. The signoff load is the sign-off's own: every instance from its power
-# table, macro_mw of IR_CONFIG on each macro, and the configuration's limit at 1.0 times.
+# macro under test. Power from a dump is counted at the core clock of the constraints,
+# whatever the core period of the run that made it. The signoff load is the sign-off's
+# own: every instance from its power table, macro_mw of IR_CONFIG on each macro, and the
+# configuration's limit at 1.0 times.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set load $::env(IR_LOAD)
 set results $::env(IR_RESULTS)
@@ -14,7 +16,7 @@ set sources_dir $::env(IR_SOURCES)
 set supply 0.7
 set limit_pct 3.0
 set load_scale 1.25
-set sram_access_mw 4.0
+set sram_access_pj 4.0
 set sram_shift_mw 1.0
 set_thread_count 4
 file mkdir $results
@@ -80,16 +82,36 @@ proc read_power_table {path} {
 # power of every instance, in watts, before scaling
 set power [dict create]
 set sram_power [dict create]
+set speed 1.0
 if {$load in {functional bist}} {
     if {$load eq "functional"} {
-        read_sdc constraints/xfb_func.sdc
+        set constraints constraints/xfb_func.sdc
         set scope xfb_tb/dut
     } else {
-        read_sdc constraints/xfb_bist.sdc
+        set constraints constraints/xfb_bist.sdc
         set scope xfb_bist_tb/dut
     }
     lassign $::env(IR_WINDOW) window_begin window_end
     read_vcd -scope $scope -begin_time $window_begin -end_time $window_end -nets $::env(IR_VCD)
+
+    # The dump's own core clock must be read before the constraints, whose clock then takes
+    # over the port. The locked BIST bench runs at 1 ns whatever the grade, so its cells'
+    # dynamic power is scaled up to the constraints' clock. The fabric domain and the cells
+    # at the clock ports, which already run at the constraints' clock, are scaled too, a
+    # small excess on the safe side.
+    set dump_clock [get_property [get_ports core_clk] activity]
+    if {[lindex $dump_clock 2] ne "vcd" || [lindex $dump_clock 0] <= 0} {
+        error "ir-drop: the dump $::env(IR_VCD) has no core clock in the window"
+    }
+    read_sdc $constraints
+    set grade_clock [get_property [get_ports core_clk] activity]
+    if {[lindex $grade_clock 2] ne "clock"} { error "ir-drop: $constraints gives core_clk no clock" }
+    set speed [expr {[lindex $grade_clock 0] / [lindex $dump_clock 0]}]
+    set core_hz [expr {[lindex $grade_clock 0] / 2.0}]
+    set sram_access_mw [expr {$sram_access_pj * 1e-12 * $core_hz * 1e3}]
+    puts [format "ir-drop: dump clocked at %.1f ps, constraints at %.1f ps; dynamic power of the dump's cells\
+        times %.4f, an SRAM access every cycle %.3f mW" [expr {2e12 / [lindex $dump_clock 0]}] \
+        [expr {1e12 / $core_hz}] $speed $sram_access_mw]
 
     if {$load eq "functional" && [info exists ::env(IR_POWER_TABLE)] && $::env(IR_POWER_TABLE) ne ""} {
         set power [read_power_table $::env(IR_POWER_TABLE)]
@@ -99,10 +121,10 @@ if {$load in {functional bist}} {
         set cell_source "cells from the dump $::env(IR_VCD), $window_begin to $window_end ps, $wires"
     }
 
-    # Each SRAM counts 4 mW when accessed every core cycle, scaled by its access rate: the
-    # rising edges of its gated clock per core cycle (transitions against the core clock's),
-    # which the chip enable's duty must match
-    set clock_density [lindex [get_property [get_ports core_clk] activity] 0]
+    # Each SRAM counts 4 pJ an access at the grade's core clock, scaled by its access rate: the
+    # rising edges of its gated clock per core cycle (transitions against the dump's core
+    # clock's), which the chip enable's duty must match
+    set clock_density [lindex $dump_clock 0]
     foreach sram $srams {
         set sta_inst [sta::db_inst_to_sta [$block findInst $sram]]
         set enable [get_property [get_pins -of_objects $sta_inst -filter "name == ce_in"] activity]
@@ -112,8 +134,14 @@ if {$load in {functional bist}} {
         }
         set edges [expr {[lindex $clock 0] / $clock_density}]
         set duty [lindex $enable 1]
-        puts [format "ir-drop: %s clocked in %.1f%% of the window's cycles, chip enable high %.1f%%" \
-            [plain $sram] [expr {100.0 * $edges}] [expr {100.0 * $duty}]]
+        if {[dict exists $power [plain $sram]]} {
+            set view_mw [expr {1e3 * [dict get $power [plain $sram]]}]
+        } else {
+            set view [sta::instance_power $sta_inst [sta::cmd_corner]]
+            set view_mw [expr {1e3 * ([lindex $view 2] + $speed * ([lindex $view 0] + [lindex $view 1]))}]
+        }
+        puts [format "ir-drop: %s clocked in %.1f%% of the window's cycles, chip enable high %.1f%%,\
+            view %.3f mW at the grade" [plain $sram] [expr {100.0 * $edges}] [expr {100.0 * $duty}] $view_mw]
         if {abs($edges - $duty) > 0.01} {
             error "ir-drop: gated clock edges of $sram differ from its chip enable's duty"
         }
@@ -189,7 +217,8 @@ foreach inst [$block getInsts] {
             continue
         }
     } else {
-        set watts [lindex [sta::instance_power [sta::db_inst_to_sta $inst] [sta::cmd_corner]] 3]
+        lassign [sta::instance_power [sta::db_inst_to_sta $inst] [sta::cmd_corner]] internal switching leakage watts
+        set watts [expr {$leakage + $speed * ($internal + $switching)}]
     }
     set scaled [expr {$load_scale * $watts}]
     set_pdnsim_inst_power -inst [$inst getName] -power $scaled

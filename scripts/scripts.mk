@@ -143,11 +143,14 @@ shift-skew-slow shift-skew-fast: shift-skew-%:
 # the stage netlist for the SRAM access rates and, unless the sign-off power run's table
 # is there, for the cells' activity.
 IR_STAGE ?= $(LAYOUT_STAGE)
-IR_POWER_TABLE ?= $(firstword $(wildcard $(BUILD)/signoff*/xfb/power/instances.tsv))
+IR_POWER_TABLE ?= $(firstword $(wildcard $(BUILD)/signoff*/$(CONFIG)/power/instances.tsv))
 IR_DIR := $(CHECKS_DIR)/ir
 BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 WORKLOAD_FILES = scripts/workload_probe.sv \
 	$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+# the workload runs at the core period of the design description
+CORE_PERIOD_NS := $(shell python3 -c 'import json; \
+	print(*[clock["period_ns"] for clock in json.load(open("design.json"))["clocks"] if clock["port"] == "core_clk"])')
 
 ir-drop: ir-drop-functional ir-drop-shift ir-drop-bist
 
@@ -159,9 +162,10 @@ $(IR_SOURCES)/offsets.csv: $(FLOW_DIR)/$(IR_STAGE).def scripts/power_sources.py
 	python3 scripts/power_sources.py vsrc $< $(IR_SOURCES)
 
 $(IR_DIR)/$(IR_STAGE).window: $(CHECKS_DIR)/netlist/$(IR_STAGE).v $(CHECKS_DIR)/cells/$(IR_STAGE).v scripts/workload_probe.sv
+	@[[ "$(CORE_PERIOD_NS)" =~ ^[0-9.]+$$ ]] || { echo "ir-drop: no core_clk period in design.json: '$(CORE_PERIOD_NS)'"; exit 1; }
 	@mkdir -p $(IR_DIR)
 	$(call simulation,ir-workload,BENCH,$(BENCH_TOP),$(WORKLOAD_FILES) $(call netlist_models,$(IR_STAGE)),\
-		$(SIM_NETLIST) +test=workload +period_ns=1 +activity_vcd=$(abspath $(IR_DIR)/$(IR_STAGE).vcd))
+		$(SIM_NETLIST) +test=workload +period_ns=$(CORE_PERIOD_NS) +activity_vcd=$(abspath $(IR_DIR)/$(IR_STAGE).vcd))
 	@sed -n 's/^ACTIVITY-WINDOW \([0-9]*\) \([0-9]*\) ps.*/\1 \2/p' $(CHECKS_DIR)/runs/ir-workload.log > $@.new
 	@test -s $@.new || { echo "ir-drop: the workload run gave no window of steady writing"; rm -f $@.new; exit 1; }
 	@mv $@.new $@
@@ -307,6 +311,10 @@ check-faults-scripts:
 	@python3 scripts/power_sources.py vsrc $(CASES_DIR)/weak_grid.def $(CASES_DIR)/weak_grid.sources > /dev/null
 	@IR_DESIGN=$(CASES_DIR)/weak_grid.odb IR_LOAD=shift IR_RESULTS=$(CASES_DIR)/ir IR_SOURCES=$(CASES_DIR)/weak_grid.sources \
 		python3 scripts/run_check.py --expect-fail $(CASES_DIR)/ir-drop.log IR-DROP 600 -- $(PNR_RUN) scripts/ir_drop.tcl
+	@! IR_DESIGN=$(CASES_DIR)/weak_grid.odb IR_LOAD=functional IR_RESULTS=$(CASES_DIR)/ir \
+		IR_SOURCES=$(CASES_DIR)/weak_grid.sources IR_VCD=tests/cases/ir_dump/stopped_clock.vcd IR_WINDOW="0 4000" \
+		python3 scripts/run_check.py $(CASES_DIR)/ir-dump.log IR-DROP 600 -- $(PNR_RUN) scripts/ir_drop.tcl > /dev/null
+	@grep -q "ir-drop: the dump tests/cases/ir_dump/stopped_clock.vcd has no core clock in the window" $(CASES_DIR)/ir-dump.log
 	@python3 scripts/run_check.py --expect-fail $(CASES_DIR)/ir-feed.log IR-FEED 60 -- \
 		python3 scripts/power_sources.py check tests/cases/ir_feed/grid.def tests/cases/ir_feed/signoff.worst.csv \
 		tests/cases/ir_feed/swapped.toml

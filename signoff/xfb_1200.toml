@@ -40,14 +40,15 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 
 [power]
 workload = "test=workload"
-# SRAMs by the rule of 4 mW for an access every cycle, scaled by the access rate of the
-# workload's window of steady writing: primitive buffers 50% (2.0 mW), vertex caches
-# 16.5% (0.66 mW), descriptor banks 0.5% (0.02 mW), 10.7 mW for the ten. The views
-# already charge release 1.1's macros 1.484 to 1.530, 0.553 to 0.568 and 0.139 mW, and
-# macro_mw tops up every instance of a type by that type's largest shortfall, so that no
-# macro is counted below its rule figure: 2.0 - 1.484 mW on fakeram7_64x256. The views
-# of fakeram_32x46 exceed 0.02 mW, so it takes no macro_mw. The ten then count 12.66 mW.
-macro_mw.fakeram7_64x256 = 0.516
+# SRAMs by the rule of 4 pJ an access, 4.8 mW for an access every cycle at 1.2 GHz,
+# scaled by the access rate of the workload's window of steady writing: primitive buffers
+# 50% (2.4 mW), vertex caches 16.5% (0.792 mW), descriptor banks 0.5% (0.024 mW), 12.82 mW
+# for the ten. At the grade the views charge the primitive buffers 1.694 to 1.887 mW and
+# the vertex caches 0.623 to 0.640 mW (run 16's power table). macro_mw tops up every
+# instance of a type by that type's largest shortfall, so that no macro is counted below
+# its rule figure: 2.4 - 1.694 mW on fakeram7_64x256. The views of fakeram_32x46 (0.138 mW)
+# exceed 0.024 mW, so it takes no macro_mw.
+macro_mw.fakeram7_64x256 = 0.706
 # Bumps of the 50 um array, each on a 20 um pad that feeds every M9 strap of its net
 # under it, each rail at its own worst offset (given at the end of its line) of the IR
 # script's sweep on the sign-off load of the layout being signed off. Both lines are
