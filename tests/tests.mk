@@ -92,3 +92,4 @@ check-faults: check-faults-bench check-faults-tracker
 include tests/random_start.mk
 include tests/idle_status.mk
 include tests/response.mk
+include tests/mutants.mk

@@ -177,11 +177,21 @@ space (for example under `/var/cache`) before the first build.
   prerequisites, failed on that hold figure: a fault of the make file. Commit `b63b5ae`
   runs it beside the other own checks and lists the hold figure; the own checks and the
   hand-off then ran in the same clone on the same layout (*run record 15*).
-- Two mutants survive (bars met). The BIST's CLEAR address constant changes the address
-  only while the chip enable is low, and bit 6 of the descriptor queue's bank count
-  needs 64 records in the banks, while the ring's 64 slots leave at most 62 there (the
-  specification's section Descriptor queue). Mutant 0's catch rests on the resets run
-  with the bench's fixed seed. The vertex-cache check is an upper bound on reads, so a
+- Five mutants survive the sign-off's draw at the grade (bars met). Three cannot change
+  the ports. The BIST's CLEAR address constant changes the address only while the chip
+  enable is low. Bit 6 of the descriptor queue's bank count needs 64 records in the
+  banks, while the ring's 64 slots leave at most 62 there (the specification's section
+  Descriptor queue). The ring's two-slot flag taken as one slot after a release differs
+  only when a release leaves one free slot and a vertex closes in the next cycle, but a
+  vertex's first beat is taken only while a slot stays free after that cycle's close, and
+  none closes before it, so a release in the cycle before its close leaves two or more.
+  The other two are answered by `make check-mutants`, which is part of `make
+  check-faults`. A take delayed by a cycle on stream 3 raises the latency run's
+  triangles of one-beat vertices from 16 to 18 cycles, and a link that drops
+  `vin_ready` after a middle beat with `ENABLE` clear is reported by a probe of the
+  ready rule in the link-error run. No run fills the ring in the middle of a vertex, so
+  the second mutant's other case is not exercised. Mutant 0's catch rests on the resets
+  run with the bench's fixed seed. The vertex-cache check is an upper bound on reads, so a
   design that read too seldom would be caught by the data checks only.
 - The hold buffer count moves by several hundred cells with the placement alone (*run
   record 14*), so the size of a later implementation can land either side of 48,000.
