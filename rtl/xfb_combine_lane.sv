@@ -7,6 +7,7 @@ module xfb_combine_lane
 ) (
   input  logic [STREAMS-1:0][WRITE_COMBINE_ENTRIES-1:0][3:0]  slot_clk,
   input  logic                                                wdata_clk,
+  input  logic                                                load,
   input  logic [STREAMS-1:0][7:0]                             read_byte,
   input  logic [ENTRIES-1:0]                                  entry_select,
   input  logic [3:0]                                          beat_select,
@@ -40,7 +41,9 @@ module xfb_combine_lane
   end
 
   always_ff @(posedge wdata_clk) begin
-    wdata <= selected;
+    if (load) begin
+      wdata <= selected;
+    end
   end
 
 endmodule

@@ -22,6 +22,7 @@ module xfb_write_arbiter
   // both outcomes, [1] if a beat is loaded in this cycle
   output logic [3:0]                          lane_load,
   output logic [3:0]                          lane_hold,
+  output logic                                lane_armed,
   output logic [1:0][ENTRIES-1:0]             next_entry_select,
   output logic [1:0][3:0]                     next_beat_select,
 
@@ -190,6 +191,7 @@ module xfb_write_arbiter
   assign hold = ~({COPIES{select_valid}} & w_open[COPIES-1:0] & aw_open[COPIES-1:0]);
   assign lane_load = load[LANE_COPY +: 4];
   assign lane_hold = hold[LANE_COPY +: 4];
+  assign lane_armed = select_valid;
   assign burst_ending = ending & w_open[OPENS-1:COPIES] & aw_open[OPENS-1:COPIES];
 
   // The flops that load reaches take their reset from the next values.

@@ -50,6 +50,7 @@ module xfb_write_path
   logic [STREAMS-1:0]                                       combiner_empty;
   logic [3:0]                                               lane_load;
   logic [3:0]                                               lane_hold;
+  logic                                                     lane_armed;
   logic [1:0][ENTRIES-1:0]                                  next_entry_select;
   logic [1:0][3:0]                                          next_beat_select;
   logic [3:0][ENTRIES-1:0]                                  entry_select;
@@ -119,9 +120,11 @@ module xfb_write_path
       end
     end
 
+    // The gate's clock pin sits far up the tree, so its enable is the registered
+    // select_valid, which every load needs; load itself picks at each w register byte.
     xfb_clock_gate u_wdata_gate (
       .clk         (clk_group[g]),
-      .enable      (lane_load[g]),
+      .enable      (lane_armed),
       .test_enable (scan_en),
       .gated_clk   (wdata_clk[g])
     );
@@ -138,6 +141,7 @@ module xfb_write_path
     xfb_combine_lane #(.WRITE_COMBINE_ENTRIES(WRITE_COMBINE_ENTRIES)) u_combine_lane (
       .slot_clk     (slot_clk[n / 8]),
       .wdata_clk    (wdata_clk[n / 8]),
+      .load         (lane_load[n / 8]),
       .read_byte    (read_byte),
       .entry_select (entry_select[n / 8]),
       .beat_select  (beat_select[n / 8]),
@@ -158,6 +162,7 @@ module xfb_write_path
     .burst_ending      (burst_ending),
     .lane_load         (lane_load),
     .lane_hold         (lane_hold),
+    .lane_armed        (lane_armed),
     .next_entry_select (next_entry_select),
     .next_beat_select  (next_beat_select),
     .response_error    (response_error),
