@@ -48,6 +48,8 @@ set group0_clock_mux u_clock_mux_group0.u_mux
 set fabric_latency_buffer BUFx4_ASAP7_75t_L
 set fabric_latency_buffers 40
 set fabric_latency_tolerance 10
+# the W register's gated clocks of groups 0 to 3 are delayed by these (ps at SS)
+set write_group_delays {27 24 35 15}
 set macro_clock_lead 90
 set macro_gate_delay 60
 set macro_gate_offset 1.0
