@@ -260,7 +260,6 @@ module xfb
 
   xfb_patch_tracker u_patch_tracker (
     .clk                      (clk_group[1]),
-    .sequence_clk             (clk_group[2]),
     .rst_n                    (core_reset_n),
     .scan_en                  (scan_en),
     .enable                   (enable),

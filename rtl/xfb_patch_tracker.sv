@@ -2,7 +2,6 @@ module xfb_patch_tracker
   import xfb_pkg::*;
 (
   input  logic          clk,
-  input  logic          sequence_clk,
   input  logic          rst_n,
   input  logic          scan_en,
   input  logic          enable,
@@ -76,10 +75,8 @@ module xfb_patch_tracker
   assign push_record.restart = close_restart;
   assign push_record.slot = write_slot;
 
-  // The patch numbers and PATCH_SEQUENCE take the clock of shift group 2, which keeps the
-  // four groups' scan chains within 5% of each other. The increment is kept off the push
-  // path.
-  always_ff @(posedge sequence_clk) begin
+  // the increment is kept off the push path
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       patch_number <= '0;
       patch_number_next <= 32'd1;
@@ -262,11 +259,11 @@ module xfb_patch_tracker
   logic [31:0] popped_patch;
   logic [31:0] held_sequence;
 
-  always_ff @(posedge sequence_clk) begin
+  always_ff @(posedge clk) begin
     popped_patch <= front_record.patch;
   end
 
-  always_ff @(posedge sequence_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_sequence <= '0;
     end else begin
