@@ -80,7 +80,7 @@ signoff-early: flow-checks equivalence
 	signoff run signoff/$(CONFIG).toml --early $(FLOW_DIR)/2_place.def --out $(BUILD)/signoff-early
 
 floorplan-check: signoff-early
-	python3 scripts/check_floorplan.py $(FLOW_DIR)/1_floorplan.def $(FLOW_DIR)/2_place.def $(FLOW_DIR)/2_place.scan
+	python3 scripts/check_floorplan.py $(FLOW_DIR)/1_floorplan.def $(FLOW_DIR)/2_place.def $(FLOW_DIR)/2_place.scan signoff/pending
 	python3 scripts/count_vt.py $(FLOW_DIR)/2_place.def
 
 ci-flow: floorplan-check

@@ -43,12 +43,12 @@ workload = "test=workload"
 # SRAMs by the rule of 4 pJ an access, 4.8 mW for an access every cycle at 1.2 GHz,
 # scaled by the access rate of the workload's window of steady writing: primitive buffers
 # 50% (2.4 mW), vertex caches 16.5% (0.792 mW), descriptor banks 0.5% (0.024 mW), 12.82 mW
-# for the ten. At the grade the views charge the primitive buffers 1.694 to 1.887 mW and
-# the vertex caches 0.623 to 0.640 mW (run 16's power table). macro_mw tops up every
-# instance of a type by that type's largest shortfall, so that no macro is counted below
-# its rule figure: 2.4 - 1.694 mW on fakeram7_64x256. The views of fakeram_32x46 (0.138 mW)
-# exceed 0.024 mW, so it takes no macro_mw.
-macro_mw.fakeram7_64x256 = 0.706
+# for the ten. At the grade the views charge the primitive buffers 1.663 mW at the least
+# (run 20's power table; 1.694 in run 16's) and the vertex caches 0.623 to 0.640 mW.
+# macro_mw tops up every instance of a type by that type's largest shortfall, so that no
+# macro is counted below its rule figure: 2.4 - 1.663 mW on fakeram7_64x256. The views of
+# fakeram_32x46 (0.138 mW) exceed 0.024 mW, so it takes no macro_mw.
+macro_mw.fakeram7_64x256 = 0.737
 # Bumps of the 50 um array, each on a 20 um pad that feeds every M9 strap of its net
 # under it, each rail at its own worst offset (given at the end of its line) of the IR
 # script's sweep on the sign-off load of the layout being signed off. Both lines are
