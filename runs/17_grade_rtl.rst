@@ -96,7 +96,7 @@ sign-off's ``slack`` check::
     fail setup/func/SS: -0.009897 ns (at least 0), axi_wready to
       u_write_path.g_lane[2].u_combine_lane.wdata[5]$_DFFE_PP_/D; 77 of 34856 endpoints miss
 
-Hold at FF read +9.5 ps (func, bist), +10.4 ps (shift) and +9.8 ps (capture). The W
+Hold at FF read +9.5 ps (func, bist), +5.5 ps (shift) and +5.4 ps (capture). The W
 register bytes are timed from ``axi_wready`` against the port registers' mean arrival and
 drive the ``axi_wdata`` pins against the same mean, and on the extracted final database
 the two sides of each group were far apart:

@@ -170,3 +170,43 @@ area without taps and fill.
      - 0 router, 0 deck
      - 8,980
      - `15_release_1_2.rst`
+   * - 16
+     - ``96f3e46``, ``f4810dd``
+     - the 1.2 GHz grade on release 1.2's RTL: placement census, final database, partial sign-off (slack failed, 100 endpoints)
+     - -68.5
+     - -2,598
+     - +9.7
+     - none
+     - 0 router, deck not run
+     - not counted
+     - `16_grade_trial.rst`
+   * - 17
+     - ``e22e8ec``
+     - the grade's RTL, flow reports only
+     - -40.7 (flow)
+     - -150 (flow)
+     - +1.9 (flow)
+     - none
+     - 0 router
+     - not counted
+     - `17_grade_rtl.rst`
+   * - 18
+     - ``bfd83c6``
+     - W register gates on ``select_valid``; sign-off ``slack`` alone failed (77 endpoints)
+     - -9.9
+     - -300
+     - +5.4
+     - none
+     - 0 router, deck not run
+     - not counted
+     - `17_grade_rtl.rst`
+   * - 19
+     - ``bfd83c6`` with a copy of ``load`` per lane
+     - stopped at global routing, dropped
+     - -15.0 (flow, global routing)
+     - -1,973 (flow)
+     - +4.6 (flow)
+     - none
+     - not run
+     - not counted
+     - `17_grade_rtl.rst`
