@@ -12,9 +12,10 @@ in *Bunbury-XFB specification*.
 Views
 =====
 
-``make handoff`` builds every view from the release 1.2 database into
+``make handoff`` builds every view from the release 2.0 database into
 ``build/handoff/``, after ``make signoff`` (or ``make final`` and ``make own-checks``).
-Figures in these notes come from run 15, the release 1.2 run.
+Figures in these notes come from run 20, the sign-off run of release 2.0, unless another
+run is named.
 
 .. list-table::
    :header-rows: 1
@@ -58,21 +59,47 @@ Figures in these notes come from run 15, the release 1.2 run.
    * - ``MANIFEST``
      - every file with its size
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1.2 GHz speed grade of the block, with ``core_clk`` at 833 ps. The
+function, the ports, the register map, the outline, every pin with its layer and
+rectangle, the pin order and the M9 straps are release 1.2's, so a copy takes release
+1.2's place in the floorplan. The LEF is release 1.2's but for the M8 straps, which
+carry a second pair in each pitch over the vertex caches and over the north band in
+place of the pair over the descriptor banks. Everything else is new and replaces
+release 1.2's: the GDS, the netlist, the chain table, the SPEF, the Liberty views and
+the resolved constraints.
+
+Three changes reach the chip:
+
+- The core clock runs at 833 ps, and the port budgets keep their picoseconds
+  (*Bunbury-XFB interface*).
+- The insertion delays of every clock are new (`Clocks`_), so the chip balances its
+  ``core_clk`` and ``fabric_clk`` branches and its scan clocks to the new figures.
+- The write response bound is counted in core cycles and so shrinks in nanoseconds
+  (`Write responses`_).
+
+Run 20 misses two of release 2.0's targets, which are open: hold in ``capture`` at FF
+reads +3.3 ps against +5 ps, and the chains are 5.2% apart against 5% (*Bunbury-XFB
+specification*, section Implementation targets).
+
 Release 1.2
 -----------
 
 Release 1.2 is a new implementation of release 1.1's RTL, from synthesis onward, with
 ECO 1's grid over the descriptor banks in its power grid. It places 47,731 standard
 cells instead of 51,929, most of them RVT, and draws less power outside the SRAMs. The
-outline, every pin with its layer and rectangle, the pin order, the M9 straps and the
-mean insertion delays of ``core_clk`` and ``fabric_clk`` (below) equal release 1.1's,
-so a copy drops in its place and the chip's balance of the functional clocks stands.
-The LEF is release 1.1's but for two obstruction layers, RVTN and RVTP over the whole
-outline, as for LVTN and LVTP. Everything else is new and replaces release 1.1's: the GDS, the netlist, the
-chain table, the SPEF, the Liberty views and the resolved constraints. The scan clocks'
-insertion delays moved, because the four groups are now balanced in capture: the
-tester's scan clocks, whose ports have 40% of the shift period, see the new figures
-below.
+outline, every pin with its layer and rectangle, the pin order and the M9 straps equal
+release 1.1's, and the mean insertion delays of ``core_clk`` and ``fabric_clk`` are
+within 2.5 ps of release 1.1's (run 15: 334.5 / 248.1 / 199.8 ps and 296.2 / 217.7 /
+171.5 ps at SS, TT and FF), so a copy drops in its place and the chip's balance of the
+functional clocks stands. The LEF is release 1.1's but for two obstruction layers,
+RVTN and RVTP over the whole outline, as for LVTN and LVTP. Everything else is new and
+replaces release 1.1's: the GDS, the netlist, the chain table, the SPEF, the Liberty
+views and the resolved constraints. The scan clocks' insertion delays moved, because
+the four groups are balanced in capture since release 1.2, so the tester's scan clocks,
+whose ports have 40% of the shift period, saw new figures.
 
 Release 1.1
 -----------
@@ -118,7 +145,7 @@ Clocks
      - period
      - requirement at the port
    * - ``core_clk``
-     - 1.0 ns
+     - 0.833 ns
      - runs in ``func`` and ``bist``, and during every reset
    * - ``fabric_clk``
      - 2.0 ns
@@ -131,11 +158,12 @@ Clocks
        arrival at the block's ports must lie within 20 ps of each other.
 
 Insertion delay from each clock port to the block's registers, the mean over the
-registers, after the clock trees, from the sign-off timing run of run 15. The
-functional clocks are within 2.5 ps of release 1.1's (332.0 / 247.4 / 199.7 ps and
-297.1 / 218.3 / 172.2 ps). The scan clocks are new: they are padded so that the four
-groups capture together, where release 1.1 read 285.0 to 311.7 ps at SS. Shift reads
-the same figures within 0.1 ps.
+registers, after the clock trees, from the sign-off timing of run 20. Every figure is
+new in release 2.0. The functional clocks are no longer held to release 1.1's, and
+``core_clk`` arrives 15.5 ps earlier at SS than in release 1.2 (334.5 / 248.1 /
+199.8 ps), while ``fabric_clk`` is within 0.7 ps of release 1.2's (296.2 / 217.7 /
+171.5 ps). The scan clocks are padded so that the four groups capture together, and the
+table gives ``capture``. Shift reads the same figures within 0.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -146,40 +174,54 @@ the same figures within 0.1 ps.
      - TT
      - FF
    * - ``core_clk`` (``func``, ``bist``)
-     - 334.5 ps
-     - 248.1 ps
-     - 199.8 ps
+     - 319.0 ps
+     - 236.9 ps
+     - 191.0 ps
    * - ``fabric_clk`` (``func``, ``bist``)
-     - 296.2 ps
-     - 217.7 ps
-     - 171.5 ps
+     - 295.5 ps
+     - 217.3 ps
+     - 171.6 ps
    * - ``scan_clk0`` (``shift``, ``capture``)
-     - 311.9 ps
-     - 225.8 ps
-     - 177.1 ps
+     - 312.3 ps
+     - 227.8 ps
+     - 179.9 ps
    * - ``scan_clk1``
-     - 316.3 ps
-     - 232.5 ps
-     - 185.3 ps
+     - 310.8 ps
+     - 226.8 ps
+     - 179.6 ps
    * - ``scan_clk2``
-     - 310.0 ps
-     - 230.4 ps
-     - 185.6 ps
+     - 302.4 ps
+     - 224.7 ps
+     - 180.8 ps
    * - ``scan_clk3``
-     - 311.8 ps
-     - 232.6 ps
-     - 187.6 ps
+     - 303.7 ps
+     - 226.2 ps
+     - 182.1 ps
 
 All eight copies share these figures, so the chip balances its eight ``core_clk`` and
-``fabric_clk`` branches to the same arrival at the pins. Each SRAM macro is clocked 31.5
-to 69.2 ps ahead of the mean of the ``core_clk`` registers at SS through its own clock
-gate, inside these figures (the flow's estimate at the clock tree stage of run 15).
+``fabric_clk`` branches to the same arrival at the pins. Each SRAM macro is clocked 27.5
+to 75.1 ps ahead of the mean of the ``core_clk`` registers at SS through its own clock
+gate, inside these figures (the flow's estimate at the clock tree stage of run 20).
 
 The four scan clock pins stand beside the block's clock muxes on the west edge. They
 are separate chip routes, so they must be routed as matched nets from one source to
 meet the 20 ps limit. The capture constraints add the 20 ps to the 8 ps hold
 uncertainty between different scan clocks (28 ps), so cross-group capture hold is
 closed with it.
+
+Write responses
+===============
+
+Each stream has eight places for outstanding bursts, and the full rate of 12 cycles per
+triangle holds only while every write response comes within 124 core cycles of its AW
+handshake. The bound is counted in core cycles, so it is 103 ns at 1.2 GHz where it was
+124 ns at 1.0 GHz. The chip's AXI path from each copy through the crossbar to memory
+and back must answer within 103 ns, or the copy runs slower. A crossbar that answers
+in 124 ns, as release 1.x allowed, takes 149 cycles at the grade and gives 14.355
+cycles per triangle. With one stream enabled the block keeps 6 cycles per triangle only
+while responses come within 20 core cycles (16.7 ns). A later response slows the block
+down and is not an error. The measured rates at other response times are in
+*Bunbury-XFB interface*, section Write response time.
 
 Resets
 ======
@@ -234,16 +276,16 @@ Test
      - 0
      - 0
      - 1
-     - ``core_clk`` at 1.0 ns
+     - ``core_clk`` at 0.833 ns
 
 Scan
 ----
 
 There are 16 chains, four per shift group. Chain c runs from ``scan_in[c]`` to
 ``scan_out[c]`` on ``scan_clk<c/4>`` (rounded down), and the chain definitions
-(``scan_chains.csv``) give its length, 978 to 1,023 flops. Its inversion follows from the netlist (*Bunbury-XFB interface*, section
-Scan). A pattern is shifted at 200 MHz with the four clocks staggered, for as many
-cycles as the longest chain.
+(``scan_chains.csv``) give its length, 997 to 1,052 flops. Its inversion follows from
+the netlist (*Bunbury-XFB interface*, section Scan). A pattern is shifted at 200 MHz
+with the four clocks staggered, for as many cycles as the longest chain.
 
 ``scan_en`` changes only while every scan clock is quiet, in this order:
 
@@ -307,6 +349,65 @@ release 1.1 also under memory BIST of each macro. The drop in
 the package and bumps above them adds to it, so the chip's budget must leave the block
 its 3%.
 
+The workload's power at TT in the sign-off, with the energy of one core cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 2.0, 1.2 GHz (run 20)
+     - release 1.2, 1.0 GHz (run 15)
+   * - the whole block
+     - 32.72 mW, 27.25 pJ a cycle
+     - 25.75 mW, 25.75 pJ a cycle
+   * - outside the SRAMs
+     - 17.31 mW, 14.42 pJ a cycle
+     - 12.97 mW, 12.97 pJ a cycle
+
+The static drop of release 2.0 on the sign-off load:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - load, run 20
+     - current per rail
+     - worst drop, VDD / VSS
+   * - functional long-strip workload at TT (sign-off), 1.0 times, each rail fed at
+       release 1.2's worst offset (VDD 35, 55 um; VSS 45, 5 um)
+     - 32.72 mW, 46.7 mA
+     - 1.88% / 2.07% (limit 2.4%)
+
+The project's own IR checks at 1.25 times (the functional workload, the shift load and
+memory BIST of each macro) and the check that each rail's feed points are still its
+worst offset were not run on release 2.0's database, so ``ir_drop.csv`` and
+``ir_bist.csv`` of run 20 do not exist and the 3% target is unchecked on it. On run 16's
+layout with release 2.0's grid the IR script read at 1.25 times, worst of the 200
+offsets: the functional workload 2.28% / 2.39%, memory BIST of descriptor bank 0
+2.77% / 2.59%, every other memory BIST load at most 2.31%, and shift 1.13% / 1.05%
+(*Bunbury-XFB specification*, section Change after release 1.2: the 1.2 GHz speed
+grade).
+
+The SRAMs count 4 pJ an access at the core clock, 4.8 mW at an access in every cycle at
+1.2 GHz, scaled by the access rate: 50% for the primitive buffers, 16.5% for the vertex
+caches and 0.3% to 0.4% for the descriptor banks in the functional workload, 1 mW each
+in shift, and 4.8 mW for the macro under BIST, whose march clocks it in every cycle
+while the others are idle. The BIST load takes the cells' activity from a BIST run on
+the final netlist over that march, scaled from that run's 1.0 ns to the grade's clock.
+The sign-off power check counts each macro by the same rule, as nearly as one figure per
+macro type allows: each large macro gets 0.706 mW on top of what its view charges for
+its gated clock, and the banks, whose views exceed their rule figure, get nothing
+(*Bunbury-XFB specification*, section SRAM power in the sign-off). With run 20's views
+primitive buffer 3 counts 2.369 mW, 0.031 mW below its rule figure of 2.4 mW. The
+project's check gives its own current per rail in ``ir_drop.csv``, counted from its own
+sum of cell and SRAM power, which is why it differs from the sign-off power run's total.
+
+Release 1.2 (run 15)
+--------------------
+
+The same loads on release 1.2 at 1.0 GHz, with the SRAMs at 4 mW an access every cycle:
+
 .. list-table::
    :header-rows: 1
    :widths: 46 27 27
@@ -333,17 +434,3 @@ its 3%.
    * - memory BIST of a vertex cache, 1.25 times
      - see ``ir_bist.csv``
      - 1.70% to 2.26% / 1.79% to 2.32% (limit 3%)
-
-The SRAMs count as the requirement's 4 mW at an access in every cycle, scaled by the
-access rate: 50% for the primitive buffers, 16.5% for the vertex caches and 0.3% to
-0.4% for the descriptor banks in the functional workload, 1 mW each in shift, and 4
-mW for the macro under BIST, whose march clocks it in every cycle while the others are
-idle. The BIST load takes the cells' activity from a BIST run on the final netlist over
-that march. Since release 1.2 the sign-off power check counts each macro by the same rule,
-as nearly as one figure per macro type allows: each large macro gets 0.516 mW on top of
-what its view charges for its gated clock, so that none counts less than its rule
-figure, and the banks, whose views exceed theirs, get nothing (*Bunbury-XFB
-specification*, section SRAM power in the sign-off). The sign-off feeds each rail at its
-own worst bump offset of the project's sweep on the sign-off load. The project's check gives its own current
-per rail in ``ir_drop.csv``, counted from its own sum of cell and SRAM power, which is
-why it differs from the sign-off power run's total.

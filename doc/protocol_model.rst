@@ -99,9 +99,9 @@ the step are the inputs of that cycle.
    * - written flag
      - the commit unit's record that the stream has written the triangle
    * - ``remaining``
-     - room in triangles, updated at the end of the decision cycle
+     - room in triangles, updated at the end of the decision cycle (see below)
    * - ``OFFSET``
-     - in beats, +3 on a commit
+     - in beats, +3 on a commit, at the end of the decision cycle (see below)
    * - macro output
      - beat read in the previous cycle
    * - stripe register
@@ -136,8 +136,8 @@ specification states:
 
 - an assembly write wins the PPB port, and the drain read waits;
 - the commit unit decides in the cycle after the last third write of the enabled
-  streams, from registered state, and loads the pointers of every enabled stream,
-  ``OFFSET`` and ``remaining`` at the end of that cycle;
+  streams, from registered state, and loads the pointers of every enabled stream at the
+  end of that cycle;
 - the drain reads the first beat of a committed triangle in the next cycle, from the
   loaded commit pointer;
 - a splitter writes the first beat of its next triangle no earlier than the cycle
@@ -150,6 +150,20 @@ specification states:
 
 A rollback while the drain is reading is one of the reachable cases: the drain reads
 in the decision cycle and in the cycles after it while the write pointer returns.
+
+The model loads ``OFFSET`` and ``remaining`` at the end of the decision cycle. In
+release 2.0 the RTL advances ``OFFSET`` by one whole 96 bytes at the end of the cycle
+after the decision, together with ``TRIANGLE_COUNT``. It forms ``remaining`` from
+``SIZE`` and ``OFFSET`` in two registered steps and holds it against six registered
+room compares, which see a commit in the fifth cycle after its decision. The space flag
+takes the compare that subtracts the commits that the compares have not yet seen, so
+every decision still sees the room left by every commit before it, as in the model
+(*Bunbury-XFB specification*, section Commit and rollback). No decision reads
+``OFFSET`` directly, and the drain keeps its own beat address (`Decisions`_, rule 6).
+The models were not changed for release 2.0 and have not been run again since. That
+the decisions see the same room as in the model rests on the argument above and on the
+assertion ``remaining_split``, which compares ``remaining`` with the difference taken
+whole in every simulation of the RTL.
 
 Properties
 ==========

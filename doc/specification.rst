@@ -10,7 +10,7 @@ stream or to none. The block is the single flat level ``xfb`` in ASAP7. Release 
 runs it at 1.2 GHz (`Change after release 1.2: the 1.2 GHz speed grade`_), and releases
 1.0 to 1.2 at 1.0 GHz.
 It is hardened once and placed eight times on the chip, one copy per shader engine.
-It contains ten SRAM macros and about 52,000 placed standard cells (see `Sizing`_).
+It contains ten SRAM macros and about 49,000 placed standard cells (see `Sizing`_).
 
 Everything that is seen at the ports and registers, with the rules needed to verify
 it, is specified in *Bunbury-XFB interface*. The design behind it is described here.
@@ -216,8 +216,20 @@ registered commit pointer. A beat read from the PPB cannot wait, because the nex
 access to the macro replaces its output, so the drain reads only while the stream's
 entries have room for every beat in flight. The room counts a spare entry for a beat
 whose open entry may be granted before the beat arrives (*Bunbury-XFB protocol
-models*, section Decisions). The address of a beat is ``BASE + OFFSET`` at the time its
-triangle committed, plus 32 bytes for each earlier beat of the triangle.
+models*, section Decisions). The room flag (``drain_ready``) is a flop. Its next value
+is compared for both values of the two late terms, a burst of the stream ending in this
+cycle and a drain read being issued with the spare entry needed, and those terms only
+choose between the compares, the burst end last.
+
+The address of a beat is ``BASE + OFFSET`` at the time its triangle committed, plus
+32 bytes for each earlier beat of the triangle. Each combiner keeps the address of the
+next arriving beat, loaded from ``BASE + OFFSET`` while the block is disabled and idle
+and advanced by one beat per read. The address is split at the 4 KB page. The page
+number takes the carry out of the offset within the page a cycle later from a flop, and
+a second flop tells that the page number's six low bits are all ones, so the upper part
+of the page number waits for both. Every load sets the carry and the flag from the
+loaded value. An assertion (``beat_address_split``) compares the address with an
+unsplit copy in every simulation of the RTL.
 
 An entry holds up to four beats of one 128-byte aligned line, so a burst never crosses
 a 4 KB boundary. ``BASE``, ``SIZE`` and ``OFFSET`` are in bytes with their low five
@@ -233,6 +245,16 @@ and byte n of the W register form one ``xfb_combine_lane`` under the lane's pins
 the W data never crosses the die. The per-stream entry control
 (``xfb_write_combiner``) holds the line addresses and beat counts.
 
+The lanes are grouped by eight, lanes 8g to 8g+7 in group g, as their pins are. Each
+group registers the W select decoded one-hot (entry and beat) for both outcomes of the
+arbiter's ``load``, together with a copy of ``load`` and of its complement, and picks
+between the two selects after the flops. No select flop therefore waits for the ready
+inputs, and none drives lanes of another group. The lane's W register byte is an AND-OR
+of its 32 slots under that select. The W register bytes of a group are clocked through
+one clock gate, which opens on the arbiter's registered ``select_valid``, since every
+load needs it, and ``load`` chooses at each byte. A byte therefore changes only on a
+load. Each group's gated clock is delayed in front of its gate (`Clock structure`_).
+
 Write arbiter
 -------------
 
@@ -244,6 +266,20 @@ W beat follow the ``WLAST`` handshake in the next cycle and bursts run back to b
 ``AWID`` is the stream index. BRESP errors are counted per stream and the data is not
 written again.
 
+A beat is loaded into the W register (``load``) when a beat is selected, the W channel
+holds no beat or ``axi_wready`` is high, and, for the first beat of a burst, the AW
+channel holds no address or ``axi_awready`` is high. The ready inputs are not
+registered. Every flop that ``load`` reaches (the select, the grant and round-robin
+state, ``AWVALID``, ``AWID``, ``WVALID``, ``WLAST`` and the AW length and address)
+takes its next value for both outcomes of ``load`` from registered state, with the
+reset folded in, and ``load`` chooses last. ``load`` is built as kept copies, one for
+each group of flops (the select, the grant, the channel outputs, five parts of the AW
+address) and one for each lane group, each from gates of its own, and the burst ends
+sent to the combiners take copies of their own. A ready input thus passes its port
+buffer, two gates and one choice on the way to any flop. Grant timing, the round-robin
+step and the loop from the grant through the B handshake to a free place keep their
+registers and cycles.
+
 A stream's count of outstanding bursts rises with the registered grant and falls with
 the registered B handshake. A burst therefore holds its place from the cycle after
 its grant, one cycle or more before its AW reaches the port, through the cycle after
@@ -254,10 +290,10 @@ With fewer streams enabled the PPB port limits the rate. One stream gives one
 triangle in six cycles (three writes and three reads at the port), where its three W
 beats alone would allow three. The W channel is then idle half of the time, so an
 entry is granted as soon as it holds a beat and most bursts carry one or two beats.
-Eight outstanding bursts then cover far less time than at full rate, and the rate
-holds only while the write responses come within the bound that the interface states
-for it (*Bunbury-XFB interface*, section Throughput and latency). The rate measured
-by the testbench falls short of six cycles, and the miss is listed as open.
+Eight outstanding bursts then cover far less time than at full rate. The testbench
+measures 6.000 cycles per triangle with one stream, and one stream keeps that rate
+while every write response comes within 20 core cycles of its AW handshake
+(*Bunbury-XFB interface*, section Throughput and latency).
 
 Enable and idle
 ---------------
@@ -373,7 +409,7 @@ Clocks, resets and modes
      - period
      - used by
    * - ``core_clk``
-     - 1.0 ns
+     - 0.833 ns
      - datapath, macros, registers, memory BIST
    * - ``fabric_clk``
      - 2.0 ns
@@ -649,12 +685,10 @@ which moves the scan clocks alone. Within each group the skew in shift must stay
 80 ps, including the fabric tree against group 0's core tree.
 
 The port budgets count from the mean arrival at the registers, and the chip balances
-its partners to the insertion delays in the integration notes. Release 1.2 keeps the
-mean insertion delay of ``core_clk`` and ``fabric_clk`` within 5 ps of release 1.1's
-at SS, TT and FF. After the tree is built, each functional clock is padded at its root,
-in front of the muxes, up to release 1.1's mean arrival at SS as the flow's placement
-estimate reads it at that stage (340.9 and 302.4 ps, for 332.0 and 297.1 ps at
-sign-off), and a tree that came out late loses the buffer in front of its port buffer.
+its partners to the insertion delays in the integration notes. Release 1.2 padded each
+functional clock at its root to release 1.1's insertion delays. The insertion delays of
+release 2.0 are new, so the roots are no longer padded, and the integration notes give
+the new figures.
 
 Each SRAM macro is clocked through its own clock gate (``ICGx4``), which stands beside
 the macro's clock pin. The gate is enabled by the macro's chip enable after the BIST
@@ -662,11 +696,59 @@ collar, so the macro sees an edge exactly in the cycles in which it takes a read
 write, and ``scan_en`` opens it in shift. The macro's inputs need 50 ps of hold at
 every corner, so the macro is clocked ahead of its unit's flops. The lead is defined at
 the macro pin: the gate's clock pin is taken from the tree net whose arrival, plus the
-gate's delay (about 65 to 73 ps at SS), comes nearest to 90 ps ahead of the flops'
-mean arrival. The enable then has one period less the 3% uncertainty, the lead, the
-gate's delay and its setup. The x4 gate keeps the slew at the macro pin near 63 ps at
-SS, where an x1 gate was estimated at 300 to 385 ps, at or above the library's 320 ps
-limit.
+gate's delay (about 65 to 73 ps at SS), comes nearest to 90 ps ahead of the flops' mean
+arrival. A nearer net wins where arrivals are close, so the leads reached spread below
+the setting. The enable then has 833 ps less the 25 ps uncertainty, the lead and the
+gate's delay, about 650 ps, before the gate's setup. The x4 gate keeps the slew at the
+macro pin near 63 ps at SS, where an x1 gate was estimated at 300 to 385 ps, at or
+above the library's 320 ps limit.
+
+The 90 ps lead is kept at the grade. On the grade's first layout with release 1.2's
+RTL (run 16) the macros were clocked at 250.8 to 283.9 ps against the flops' mean of
+312.3 ps, 28 to 62 ps ahead, in the flow's estimate at the clock tree stage, and no
+macro enable was among the paths below +10 ps after repair. On run 20 the macros are
+clocked at 242.5 to 290.1 ps against 317.6 ps, 27.5 to 75.1 ps ahead, with gate delays
+of 64.4 to 70.9 ps.
+
+The W register bytes of each lane group are clocked through the group's own gate
+(`Drain and write combining`_). They are timed from ``axi_wready`` on one side and to
+the ``axi_wdata`` pins on the other, both against the mean arrival of the core clock's
+registers, and with an undelayed gated clock the ready side fell short while the pin
+side had slack to spare. Each group's gated clock is therefore delayed in front of its
+gate by half the difference of the two sides on the extracted timing of run 18, a
+setting of the clock tree stage (``write_group_delays``). The flow inserts buffers in
+front of the gate and keeps the cell that comes nearest to the target, so the delay
+reached is the nearest that whole buffers give, in the flow's estimate after placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - W register group
+     - ready side, run 18 (ps)
+     - pin side, run 18 (ps)
+     - delay set at SS (ps)
+     - delay reached, run 20 (ps)
+   * - 0
+     - -8.0
+     - +46.2
+     - 27
+     - 26.7
+   * - 1
+     - +0.8
+     - +50.1
+     - 24
+     - 24.4
+   * - 2
+     - +3.7
+     - +74.6
+     - 35
+     - 30.7
+   * - 3
+     - -3.0
+     - +26.6
+     - 15
+     - 21.1
 
 Implementation targets
 ----------------------
@@ -677,6 +759,12 @@ Implementation targets
 
    * - item
      - target
+   * - placed standard cells
+     - at most 52,500, release 1.2's 47,731 plus 10% (taps, fill and decaps left out)
+   * - setup
+     - at least +10 ps at SS in ``func`` and ``bist``
+   * - hold
+     - at least +5 ps at FF in every mode
    * - signal routing
      - M1 to M7
    * - threshold voltage
@@ -685,6 +773,47 @@ Implementation targets
      - 16 chains, four per group, lengths within 5%
    * - static IR drop
      - 3% of the supply per rail at 1.25 times the heavier load (see `IR drop`_)
+
+``make release-targets`` judges the cell count, setup and hold against the sign-off
+run's figures. Release 2.0's figures come from the sign-off of run 20, the cell counts
+from its final DEF by the rules of ``scripts/cell_parts.py`` and ``scripts/count_vt.py``,
+and the chain lengths from its chain table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - release 2.0 (run 20)
+     - target
+   * - placed standard cells
+     - 48,844
+     - at most 52,500
+   * - SLVT cells
+     - 3,142, 6.4%
+     - at most 25%
+   * - setup at SS, ``func`` and ``bist``
+     - +15.1 ps
+     - at least +10 ps
+   * - hold at FF, ``func``, ``shift`` and ``bist``
+     - +9.8 ps
+     - at least +5 ps
+   * - hold at FF, ``capture``
+     - +3.3 ps, missed
+     - at least +5 ps
+   * - scan chain lengths
+     - 997 to 1,052 flops, 5.2% apart, missed
+     - within 5%
+   * - sign-off static IR on the workload at 1.0 times, VDD / VSS
+     - 1.88% / 2.07%
+     - at most 2.4%
+
+Two targets are missed and open. Hold in ``capture`` at FF is below +5 ps at five
+endpoints, all from ``axi_awready``: four W register bytes (worst +3.3 ps, lane 26) and
+lane group 3's registered copy of ``load`` (+3.4 ps). The chains are longer in group 1,
+which holds the whole patch tracker. The project's own checks (the IR script's loads at
+1.25 times, memory BIST and shift IR, the chain check, the feed-point check) were not
+run on run 20's database, so the IR target at 1.25 times is unchecked for release 2.0.
 
 Power grid
 ==========
@@ -862,23 +991,33 @@ IR drop
 The functional load is expected to set the IR case, about 44 mW over 0.04 mm2 at 1.25
 times. Static drop scales with current, so holding the workload itself to 2.4% is the
 same as 3% at 1.25 times. The shift load at 1.25 times is judged by the project's IR
-script against 3%. Each SRAM counts 4 mW when accessed every core cycle, scaled by its
-access rate in the workload, and 1 mW in shift, in place of whatever the macro's own
-view gives. The access rate is the number of rising edges of the macro's gated clock
-per core cycle in the workload's window of steady writing, and the script stops if it
-differs from the chip enable's duty. The power of the functional load is measured by
+script against 3%. Each SRAM counts 4 pJ an access at the core clock, which is 4.8 mW
+when it is accessed every cycle at 1.2 GHz (4 mW at 1.0 GHz), scaled by its access rate
+in the workload, and 1 mW in shift, in place of whatever the macro's own view gives.
+The access rate is the number of rising edges of the macro's gated clock per core cycle
+in the workload's window of steady writing, and the script stops if it differs from the
+chip enable's duty. The power of the functional load is measured by
 the sign-off power check (`SRAM power in the sign-off`_), and the drop of the three
 loads by ``make ir-drop``.
 
 Memory BIST opens the gate of the macro under test in every cycle, the heaviest local
 load of that macro. The BIST load is the activity of a memory BIST run on the final
-netlist over the march of the macro under test, with every macro at 4 mW times its
+netlist over the march of the macro under test, with every macro at 4.8 mW times its
 gated clock edges per core cycle in that march (one for the macro under test, none for
 the others). The IR script judges it at 1.25 times against 3% per rail with each of
 the ten macros in turn as the macro under test, and stops if the macro under test is
 clocked in fewer than 95% of its march's cycles. This target is ECO 1's own (`Change
 after release 1.0: the grid over the descriptor banks`_). The locked sign-off limits
 hold the workload alone.
+
+The IR script counts a dump's power at the core clock of the constraints, whatever the
+core period of the run that made it. It reads the dump's own core clock and scales the
+dynamic power of every cell by the ratio of the constraints' clock to it, and leaves
+leakage as it is. The workload runs at the grade's period, so its factor is 1. The
+locked memory BIST bench runs at 1.0 ns, so the BIST loads are scaled up by 1/0.833.
+The fabric domain and the cells at the clock ports, which already run at their own
+clocks in that bench, are scaled too, a small excess on the safe side. A dump whose core
+clock does not toggle in the window stops the script.
 
 SRAM power in the sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -889,8 +1028,10 @@ instance. The SRAM rule above is applied through it with the view counted once.
 ``macro_mw`` of a type is the largest shortfall of an instance's rule figure against its
 view over the instances of that type, and a type without a shortfall takes none, so no
 macro is counted below its rule figure. The primitive buffers and the vertex caches are
-both ``fakeram7_64x256`` and share one figure. With the views of release 1.1, from the
-power table of its sign-off run (run 11), in mW:
+both ``fakeram7_64x256`` and share one figure. At the grade the rule gives 4.8 mW for an
+access every cycle, and the workload's access rates give the figures below. The views
+are those of the power table of the grade's first sign-off run on release 1.2's RTL
+(run 16), in mW:
 
 .. list-table::
    :header-rows: 1
@@ -904,37 +1045,43 @@ power table of its sign-off run (run 11), in mW:
      - counted, all (rule)
    * - primitive buffers, 4
      - 50%
-     - 2.0
-     - 1.484 to 1.530
-     - 2.000 to 2.046
-     - 8.06 (8.0)
+     - 2.4
+     - 1.694 to 1.887
+     - 2.400 to 2.593
+     - 9.86 (9.6)
    * - vertex caches, 4
      - 16.5%
-     - 0.66
-     - 0.553 to 0.568
-     - 1.069 to 1.084
-     - 4.31 (2.64)
+     - 0.792
+     - 0.623 to 0.640
+     - 1.329 to 1.346
+     - 5.35 (3.168)
    * - descriptor banks, 2
      - 0.5%
-     - 0.02
-     - 0.139
-     - 0.139
-     - 0.28 (0.04)
+     - 0.024
+     - 0.138
+     - 0.138
+     - 0.28 (0.048)
    * - all ten
      -
      -
-     - 8.53 in all
+     - 9.84 in all
      -
-     - 12.66 (10.7)
+     - 15.49 (12.82)
 
-The largest shortfall is that of primitive buffer 1, 2.0 - 1.484 mW, so
-``fakeram7_64x256`` takes 0.516 mW. The banks' views alone exceed 0.02 mW, so
-``fakeram_32x46`` takes no ``macro_mw``. The ten macros then count 12.66 mW against the
-rule's 10.7 mW, the excess being the vertex caches' share of the buffers' figure and the
-banks' leakage. The workload's sign-off power on release 1.1 is 26.6 mW, the 22.46 mW of
-its power table and 4.13 mW of ``macro_mw``. Up to release 1.1 the check added 2.0 mW to
-all eight large macros and 0.02 mW to the banks on top of the views, which counted 24.6
-mW in the macros and 38.5 mW in all.
+The largest shortfall is that of primitive buffer 3, 2.4 - 1.694 mW, so
+``fakeram7_64x256`` takes 0.706 mW. The banks' views alone exceed 0.024 mW, so
+``fakeram_32x46`` takes no ``macro_mw``. The ten macros then count 15.49 mW against the
+rule's 12.82 mW, the excess being the vertex caches' share of the buffers' figure and
+the banks' leakage.
+
+Releases 1.1 and 1.2 were signed off at 1.0 GHz with the rule's 4 mW an access every
+cycle. Release 1.1's views (run 11) charged the primitive buffers 1.484 to 1.530 mW, the
+vertex caches 0.553 to 0.568 mW and the banks 0.139 mW, so ``fakeram7_64x256`` took
+2.0 - 1.484 = 0.516 mW and the ten counted 12.66 mW against the rule's 10.7 mW. The
+workload's sign-off power on release 1.1 was 26.6 mW, the 22.46 mW of its power table
+and 4.13 mW of ``macro_mw``. Up to release 1.1 the check added 2.0 mW to all eight large
+macros and 0.02 mW to the banks on top of the views, which counted 24.6 mW in the macros
+and 38.5 mW in all.
 
 Feed points of the sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -955,6 +1102,13 @@ the sign-off read 1.638% on VDD and 1.888% on VSS (run 15). Release 1.2's views 
 the primitive buffers 1.496 to 1.614 mW, so the largest shortfall is 0.504 mW and
 release 1.1's 0.516 mW still keeps every macro at or above its rule figure.
 
+Release 2.0's sign-off (run 20) is fed at release 1.2's points, at the same two
+offsets. The sweep was not run on the grade's sign-off load, so whether those offsets
+are still each rail's worst is unchecked. Release 2.0's views (run 20) charge the
+primitive buffers 1.663 to 1.873 mW, so the largest shortfall is 0.737 mW. The 0.706 mW
+taken from run 16 leaves primitive buffer 3 at 2.369 mW, 0.031 mW below its rule figure
+of 2.4 mW.
+
 Sizing
 ------
 
@@ -968,42 +1122,60 @@ are the fewest that keep it busy every cycle.
 The plan's estimate was about 48,000 placed instances. The frozen RTL with two entries
 gave 51,929 placed standard cells in releases 1.0 and 1.1. Release 1.2 is a new
 implementation of the same RTL that takes out buffers which serve no function
-(`Change after release 1.1: area and power recovery`_), and places 47,731. The parts,
-from ``scripts/cell_parts.py`` on the final DEF, are listed below (taps, fill and decaps
-left out). The plan's parts summed to 51,881, because they left out the 48 scan output
-gates and other cells.
+(`Change after release 1.1: area and power recovery`_), and places 47,731. Release 2.0
+places 48,844 at the 1.2 GHz grade, within its target of 52,500. The parts, from
+``scripts/cell_parts.py`` on the final DEF, are listed below (taps, fill and decaps left
+out). The plan's parts summed to 51,881, because they left out the 48 scan output gates
+and other cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 18 18
+   :widths: 46 18 18 18
 
    * - part
      - release 1.1 (run 11)
      - release 1.2 (run 15)
+     - release 2.0 (run 20)
    * - cells of the synthesized netlist, scan flops swapped in place
      - 40,428
      - 40,573
-   * - hold buffers, and the 16 scan input delay cells in release 1.2
+     - 40,988
+   * - hold buffers, with the 16 scan input delay cells from release 1.2 on and the 256
+       vertex data delay cells in release 2.0
      - 4,634
      - 2,821
+     - 2,995
    * - clock trees, clock port and fabric latency buffers
      - 1,500
      - 1,314
+     - 1,315
    * - port buffers
+     - 719
      - 719
      - 719
    * - fanout, slew and setup repair buffers
      - 4,600
      - 2,251
+     - 2,771
    * - scan output gates, clock pads and other cells
      - 48
      - 53
+     - 56
    * - placed standard cells
      - 51,929
      - 47,731
+     - 48,844
 
-Synthesis reports 40,589 cells. In release 1.2, 145 more of them reach the layout under
-their own names than in release 1.1, because repair remaps and removes fewer.
+Synthesis reports 40,589 cells for release 1.2. In release 1.2, 145 more of them reach
+the layout under their own names than in release 1.1, because repair remaps and removes
+fewer. Release 2.0 places 1,113 cells more than release 1.2: 415 more of the synthesized
+netlist, 520 more repair buffers, and 174 more hold and delay cells, although the vertex
+data inputs' delay cells alone are 256. Its other cells are 34 tie cells, 16 scan output
+gates, two scan clock pads and the four pads in front of the W register's clock gates.
+For run 20 the parts are counted by the rules of ``scripts/cell_parts.py``, with the
+synthesized netlist and the other cells told apart by their instance names, because the
+run's synthesized netlist was not kept. The synthesized count so found equals the
+sign-off's count of logic cells.
 
 RTL freeze
 ----------
@@ -1152,9 +1324,10 @@ commits.
 Release 1.2's RTL, synthesized at 833 ps and placed, gave the census of short setup
 paths (func at SS, ideal clocks) that the RTL changes answer. It has 164 endpoints below
 the +10 ps target, the worst at -117.9 ps from ``axi_awready`` into the write arbiter,
-and 643 below +60 ps. Each change registers a late condition a cycle ahead or prepares
-both outcomes of a late select from flops, and each names its census line in its
-commit. The classes, with the worst slack of each in the census, are these.
+and 643 below +60 ps. Each change registers a late condition a cycle ahead, prepares
+both outcomes of a late select from flops or shortens a carry chain, and each names its
+census line in its commit. The classes, with the worst slack of each in the census, are
+these.
 
 .. list-table::
    :header-rows: 1
@@ -1163,18 +1336,26 @@ commit. The classes, with the worst slack of each in the census, are these.
    * - path class
      - census worst (ps)
      - change
-   * - ``axi_awready`` into the write arbiter and its W select
+   * - ``axi_awready`` into the write arbiter's state
      - -117.9
-     - in the write path (below)
+     - next values for both outcomes of ``load`` from registered state, kept copies of
+       ``load`` as the last gate (`Write arbiter`_)
    * - splitter ``busy`` into the PPB drain (``drain_pending``, ``drain_pointer``)
      - -84.0
      - next drain pointer and pending compares from flops (`Partial-primitive buffer`_)
+   * - the arbiter's ``select_beat`` into the combining lanes' ``wdata``
+     - -82.8
+     - one-hot W select registered per lane group for both outcomes of ``load``
+       (`Drain and write combining`_)
    * - splitter stripe slot and tracker vertex slot into the head record,
        ``PATCH_SEQUENCE`` and the vertex cache enable
      - -80.6
      - slot compares and PPB write and fetch conditions registered a cycle ahead
        (`Splitters`_), head patch and ``PATCH_SEQUENCE`` as registered selects
        (`Descriptor queue`_)
+   * - ``burst_ending`` into the combiners' ``drain_ready``
+     - -51.4
+     - room compared for both outcomes of the burst end (`Drain and write combining`_)
    * - ring counts and flags (``ring_empty``, ``queued_any``, ``free_two``,
        ``free_one``)
      - -41.4
@@ -1203,6 +1384,9 @@ commit. The classes, with the worst slack of each in the census, are these.
    * - stream counters
      - +14.1
      - parallel-prefix increment of the whole counter
+   * - the combiners' ``beat_address``
+     - +29.1
+     - split at the 4 KB page with a registered carry and all-ones flag
 
 No cycle figure changed. The workload reads 12.000 cycles per triangle, the write
 latency 11 cycles against the limit of 12, one stream 6.000 cycles per triangle, and the
@@ -1213,9 +1397,75 @@ a cycle later than in release 1.x, and ``bist_done`` rises one cycle later than
 before. Fifteen simulation assertions check the properties that the changes rely on.
 No counter that software can clear or write is kept in parts.
 
-The write path's changes for the ``axi_awready`` class are described here, with their
-figures, when they are in the RTL. Paragraphs on the grade's clocking, static IR and
-placed size follow with the grade's layout.
+The arbiter, the combiners and the lanes were changed together (`Write arbiter`_, `Drain
+and write combining`_). Alone, the arbiter's groups of flops then read +46 to +62 ps at
+placement, the lanes +117.9 ps and ``beat_address`` +42.2 ps. Merged with the other
+units, the placement census held 79 endpoints below +60 ps, the worst at -47.9 ps at
+``axi_wdata`` ports whose W register bytes had been placed away from their pins, and
+nothing outside the write path below +27 ps.
+
+The W register then set the routed timing. On the first layout of the grade's RTL (run
+17) the worst setup path at SS ran from ``axi_wready`` into the enable of a W register
+clock gate, -64.0 ps at global routing. The gate's clock pin sat far up the tree, at
+208.4 ps against the port registers' mean of 392.5 ps, so its enable had about 20 ps
+after the port budget whatever the logic. The gates now open on the registered
+``select_valid`` and ``load`` chooses at each byte. Routed (run 18), the worst setup
+was -7.9 ps, on the W register bytes from ``axi_wready``, while their pin side kept
++26.6 to +74.6 ps. The delay in front of each group's gate (`Clock structure`_)
+shares that slack between the two sides. One copy of ``load`` for each lane in place
+of each group was tried and dropped (run 19), because the ready inputs then drove
+about 60 gates and setup at global routing fell to -15.0 ps.
+
+The vertex data inputs missed the hold target at FF in release 1.2 (+2.2 ps in
+``func``) for the reason the scan inputs had in release 1.1, where the flow's estimate of
+the port paths read better than the extracted sign-off. Each ``vin_data`` port buffer
+now drives an RVT delay cell (``HB2xp67``), as each scan input port buffer drives an
+``HB4xp67``. The smaller cell is used because the setup of these inputs at SS counts
+from 400 ps of input delay. On the grade's trial layout (run 16) the sign-off read
++9.7 ps of hold at FF in ``func``, and the vertex data ports were no longer the worst.
+The functional clocks are not padded at their roots, because the grade's insertion
+delays are new (`Clock structure`_).
+
+The grade's clock trees are built afresh. At SS the mean insertion delay of
+``core_clk`` is 319.0 ps against release 1.2's 334.5 ps, and that of ``fabric_clk``
+295.5 ps against 296.2 ps (run 20). The integration notes give the figures at every
+corner.
+
+The power grid changed for the grade on M8 alone (`Power grid`_), because the drop
+maps of run 16's layout after the clock tree put most of the worst drops in the lateral
+run along M8 (at descriptor bank 0 on VDD, 11.6 mV of 21.6 mV). With the grade's rule
+for the SRAMs and the BIST activity scaled to the grade's clock (`IR drop`_), the IR
+script read on that layout at 1.25 times, worst of the 200 offsets, VDD / VSS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - load
+     - release 1.2's grid
+     - the grade's grid
+   * - functional workload
+     - 2.67% / 2.83%
+     - 2.28% / 2.39%
+   * - memory BIST of descriptor bank 0
+     - 3.08% / 2.94%
+     - 2.77% / 2.59%
+   * - every other memory BIST load
+     -
+     - at most 2.31%
+   * - shift
+     -
+     - 1.13% / 1.05%
+
+Run 20's sign-off IR and the loads left unchecked on it are given in `Implementation
+targets`_.
+
+Release 2.0 places 48,844 standard cells, 1,113 more than release 1.2 (`Sizing`_). The
+workload draws 32.72 mW at TT in the sign-off of run 20, 27.25 pJ a core cycle, against
+release 1.2's 25.75 mW and 25.75 pJ at 1.0 GHz. Outside the SRAMs it draws 17.31 mW,
+14.42 pJ a core cycle, against 12.97 mW and 12.97 pJ. The SRAMs count 15.40 mW, their
+views and ``macro_mw`` at the grade's rule. Power is reported for the grade and is held
+to no target.
 
 Protocol model
 ==============
