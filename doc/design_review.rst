@@ -503,9 +503,9 @@ working its cases at the new period.
      - The ready inputs keep a short path that only enables loads. The next AW, the
        grant and the round-robin step are computed ahead from registered state. Only
        the B inputs may be registered.
-     - the bench's AXI protocol checks at both core periods (``make sim``). The path
-       report of ``axi_awready`` belongs in the run record of the grade's RTL, which is
-       not written yet.
+     - the bench's AXI protocol checks at both core periods (``make sim``); the path
+       reports of the ready inputs in run record 17 (port buffer, OR2, AND3, then the
+       choice at each flop) and the sign-off's ``slack`` of the release run
    * - SG-5
      - The plan bounded the ``bist_`` ports by 1.0 ns, while the grade bounds crossings
        and asynchronous inputs by 0.833 ns. Its census of short paths in release 1.2's
