@@ -210,3 +210,33 @@ area without taps and fill.
      - not run
      - not counted
      - `17_grade_rtl.rst`
+   * - 20
+     - ``5502fee``
+     - W register groups delayed at the tree; whole sign-off, 28 passed, ``record`` failed (old figures); own checks not run
+     - +15.1
+     - 0
+     - +3.3
+     - none
+     - 0 router, 0 deck
+     - 9,208
+     - `20_grade_closure.rst`
+   * - 21
+     - ``df6a87f``
+     - patch numbers on group 2's clock for the chains, flow reports only
+     - -12.9 (flow)
+     - -61 (flow)
+     - +1.1 (flow)
+     - none
+     - 0 router
+     - not counted
+     - `20_grade_closure.rst`
+   * - 22
+     - ``df6a87f`` with W delays set again and hold repair off the setup margin
+     - flow reports only
+     - -8.5 (flow)
+     - -64 (flow)
+     - +2.0 (flow)
+     - none
+     - 0 router
+     - not counted
+     - `20_grade_closure.rst`
