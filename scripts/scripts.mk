@@ -109,7 +109,7 @@ $(addprefix bist-netlist-,$(BIST_NETLISTS)): bist-netlist-%: $(CHECKS_DIR)/netli
 scan-chains: $(CHECKS_DIR)/netlist/$(LAYOUT_STAGE).v
 	@test -n "$(SCAN_DEFINITIONS)" || { echo "scan-chains: no chain definitions under $(FLOW_DIR)"; exit 1; }
 	@python3 scripts/run_check.py $(CHECKS_DIR)/runs/scan-chains.log SCAN-CHAINS 600 -- \
-		python3 scripts/scan_chains.py check $< $(SCAN_DEFINITIONS)
+		python3 scripts/scan_chains.py check $< $(SCAN_DEFINITIONS) signoff/pending
 
 # a shift through every chain, with the lengths of the chain definitions and the
 # inversions counted in the netlist
