@@ -14,7 +14,7 @@ Views
 
 ``make handoff`` builds every view from the release 2.0 database into
 ``build/handoff/``, after ``make signoff`` (or ``make final`` and ``make own-checks``).
-Figures in these notes come from run 20, the sign-off run of release 2.0, unless another
+Figures in these notes come from run 23, the sign-off run of release 2.0, unless another
 run is named.
 
 .. list-table::
@@ -80,9 +80,9 @@ Three changes reach the chip:
 - The write response bound is counted in core cycles and so shrinks in nanoseconds
   (`Write responses`_).
 
-Run 20 misses two of release 2.0's targets, which are open: hold in ``capture`` at FF
-reads +3.3 ps against +5 ps, and the chains are 5.2% apart against 5% (*Bunbury-XFB
-specification*, section Implementation targets).
+Release 2.0 misses two of its targets, which are open: hold in ``capture`` at FF reads
++3.3 ps against +5 ps, and the chain lengths differ by 5.5% of the shortest against 5%
+(*Bunbury-XFB specification*, section Implementation targets).
 
 Release 1.2
 -----------
@@ -158,7 +158,7 @@ Clocks
        arrival at the block's ports must lie within 20 ps of each other.
 
 Insertion delay from each clock port to the block's registers, the mean over the
-registers, after the clock trees, from the sign-off timing of run 20. Every figure is
+registers, after the clock trees, from the sign-off timing of run 23. Every figure is
 new in release 2.0. The functional clocks are no longer held to release 1.1's, and
 ``core_clk`` arrives 15.5 ps earlier at SS than in release 1.2 (334.5 / 248.1 /
 199.8 ps), while ``fabric_clk`` is within 0.7 ps of release 1.2's (296.2 / 217.7 /
@@ -233,7 +233,9 @@ clocks must run while either reset is low. ``core_rst_n`` must stay low for at l
 alone, so the chip needs no order between them. Each is synchronized in its own domain and releases after the
 second rising edge of its clock at which the pin is high, so the block takes its first
 transfer on a port at the third edge. The behaviour of each reset alone, and the first
-transfer after each, are specified in *Bunbury-XFB interface*, section Resets.
+transfer after each, are specified in *Bunbury-XFB interface*, section Resets. Both
+resets pass in simulation on the release netlist at core periods of 1.0 and 0.833 ns
+(``make reset-x`` and ``make reset-grade``, run 23).
 
 The vertex link's partner (the domain-shader output) and the AXI partner (this copy's
 crossbar port) must be reset with ``core_rst_n``: in reset whenever it is low, and
@@ -322,8 +324,9 @@ time:
 
 ``STATUS`` and the pins report pass or fail per macro in ``bist_fail_map`` (bits 0 to 3
 the vertex caches, 4 to 7 the primitive buffers, 8 and 9 the descriptor banks). Memory
-BIST and a shift through every chain pass in simulation on the release netlist (``make
-bist-netlist``, with and without injected faults, and ``make scan-shift``, run 11).
+BIST and a shift through every chain pass in simulation on the release netlist (run 23):
+``make bist-netlist`` with and without injected faults, at core periods of 1.0 and
+0.833 ns, and ``make scan-shift``.
 
 Each macro's clock is gated and runs only in the cycles in which it is accessed, so
 BIST, which accesses the macro under test in every cycle, is that macro's heaviest load.
@@ -356,38 +359,45 @@ The workload's power at TT in the sign-off, with the energy of one core cycle:
    :widths: 40 30 30
 
    * - figure
-     - release 2.0, 1.2 GHz (run 20)
+     - release 2.0, 1.2 GHz (run 23)
      - release 1.2, 1.0 GHz (run 15)
    * - the whole block
-     - 32.72 mW, 27.25 pJ a cycle
+     - 32.97 mW, 27.46 pJ a cycle
      - 25.75 mW, 25.75 pJ a cycle
    * - outside the SRAMs
      - 17.31 mW, 14.42 pJ a cycle
      - 12.97 mW, 12.97 pJ a cycle
 
-The static drop of release 2.0 on the sign-off load:
+The static drop of release 2.0:
 
 .. list-table::
    :header-rows: 1
    :widths: 46 27 27
 
-   * - load, run 20
+   * - load, run 23
      - current per rail
      - worst drop, VDD / VSS
-   * - functional long-strip workload at TT (sign-off), 1.0 times, each rail fed at
-       release 1.2's worst offset (VDD 35, 55 um; VSS 45, 5 um)
-     - 32.72 mW, 46.7 mA
-     - 1.88% / 2.07% (limit 2.4%)
+   * - functional long-strip workload at TT (sign-off), 1.0 times, each rail at its worst
+       offset (VDD 35, 55 um; VSS 45, 5 um)
+     - 32.97 mW, 47.1 mA
+     - 1.88% / 2.08% (limit 2.4%)
+   * - functional workload, 1.25 times (project's check)
+     - 37.68 mW, 53.8 mA
+     - 2.54% / 2.63% (limit 3%)
+   * - shift load, 1.25 times (project's check)
+     - 26.34 mW, 37.6 mA
+     - 1.19% / 1.11% (limit 3%)
+   * - memory BIST of a descriptor bank, 1.25 times
+     - 25.14 to 25.15 mW, 35.9 mA
+     - 2.85% / 2.66% at bank 0, 2.72% / 2.61% at bank 1 (limit 3%)
+   * - memory BIST of a primitive buffer, 1.25 times
+     - 24.87 to 25.22 mW, 35.5 to 36.0 mA
+     - 2.05% to 2.39% / 2.08% to 2.48% (limit 3%)
+   * - memory BIST of a vertex cache, 1.25 times
+     - 24.33 to 24.72 mW, 34.8 to 35.3 mA
+     - 2.04% to 2.22% / 2.08% to 2.30% (limit 3%)
 
-The project's own IR checks at 1.25 times (the functional workload, the shift load and
-memory BIST of each macro) and the check that each rail's feed points are still its
-worst offset were not run on release 2.0's database, so ``ir_drop.csv`` and
-``ir_bist.csv`` of run 20 do not exist and the 3% target is unchecked on it. On run 16's
-layout with release 2.0's grid the IR script read at 1.25 times, worst of the 200
-offsets: the functional workload 2.28% / 2.39%, memory BIST of descriptor bank 0
-2.77% / 2.59%, every other memory BIST load at most 2.31%, and shift 1.13% / 1.05%
-(*Bunbury-XFB specification*, section Change after release 1.2: the 1.2 GHz speed
-grade).
+Memory BIST of descriptor bank 0 is the heaviest load on both rails.
 
 The SRAMs count 4 pJ an access at the core clock, 4.8 mW at an access in every cycle at
 1.2 GHz, scaled by the access rate: 50% for the primitive buffers, 16.5% for the vertex
@@ -396,12 +406,13 @@ in shift, and 4.8 mW for the macro under BIST, whose march clocks it in every cy
 while the others are idle. The BIST load takes the cells' activity from a BIST run on
 the final netlist over that march, scaled from that run's 1.0 ns to the grade's clock.
 The sign-off power check counts each macro by the same rule, as nearly as one figure per
-macro type allows: each large macro gets 0.706 mW on top of what its view charges for
+macro type allows: each large macro gets 0.737 mW on top of what its view charges for
 its gated clock, and the banks, whose views exceed their rule figure, get nothing
-(*Bunbury-XFB specification*, section SRAM power in the sign-off). With run 20's views
-primitive buffer 3 counts 2.369 mW, 0.031 mW below its rule figure of 2.4 mW. The
-project's check gives its own current per rail in ``ir_drop.csv``, counted from its own
-sum of cell and SRAM power, which is why it differs from the sign-off power run's total.
+(*Bunbury-XFB specification*, section SRAM power in the sign-off). With release 2.0's
+views primitive buffer 3 counts its rule figure of 2.4 mW and every other macro more.
+The project's check counts its own sum of cell and SRAM power, with each SRAM at its
+rule figure, so its functional load is not 1.25 times the sign-off's total. It writes
+its current per rail to ``ir_drop.csv``.
 
 Release 1.2 (run 15)
 --------------------

@@ -682,7 +682,8 @@ buffers in front of the muxes of groups 0 and 1, which the scan clocks do not pa
 scan clock ports sit beside their muxes, so since release 1.2 each scan clock is padded
 in front of its mux until its group's mean arrival in capture meets the latest group's,
 which moves the scan clocks alone. Within each group the skew in shift must stay within
-80 ps, including the fabric tree against group 0's core tree.
+80 ps, including the fabric tree against group 0's core tree. Release 2.0 reads at most
+49.1 ps at SS and 31.7 ps at FF (group 2, run 23).
 
 The port budgets count from the mean arrival at the registers, and the chip balances
 its partners to the insertion delays in the integration notes. Release 1.2 padded each
@@ -775,7 +776,7 @@ Implementation targets
      - 3% of the supply per rail at 1.25 times the heavier load (see `IR drop`_)
 
 ``make release-targets`` judges the cell count, setup and hold against the sign-off
-run's figures. Release 2.0's figures come from the sign-off of run 20, the cell counts
+run's figures. Release 2.0's figures come from the sign-off of run 23, the cell counts
 from its final DEF by the rules of ``scripts/cell_parts.py`` and ``scripts/count_vt.py``,
 and the chain lengths from its chain table.
 
@@ -784,7 +785,7 @@ and the chain lengths from its chain table.
    :widths: 34 33 33
 
    * - figure
-     - release 2.0 (run 20)
+     - release 2.0 (run 23)
      - target
    * - placed standard cells
      - 48,844
@@ -802,18 +803,20 @@ and the chain lengths from its chain table.
      - +3.3 ps, missed
      - at least +5 ps
    * - scan chain lengths
-     - 997 to 1,052 flops, 5.2% apart, missed
+     - 997 to 1,052 flops, 5.5% of the shortest, missed
      - within 5%
    * - sign-off static IR on the workload at 1.0 times, VDD / VSS
-     - 1.88% / 2.07%
+     - 1.88% / 2.08%
      - at most 2.4%
+   * - static IR at 1.25 times, worst load, VDD / VSS
+     - 2.85% / 2.66%, memory BIST of descriptor bank 0
+     - at most 3%
 
 Two targets are missed and open. Hold in ``capture`` at FF is below +5 ps at five
 endpoints, all from ``axi_awready``: four W register bytes (worst +3.3 ps, lane 26) and
 lane group 3's registered copy of ``load`` (+3.4 ps). The chains are longer in group 1,
-which holds the whole patch tracker. The project's own checks (the IR script's loads at
-1.25 times, memory BIST and shift IR, the chain check, the feed-point check) were not
-run on run 20's database, so the IR target at 1.25 times is unchecked for release 2.0.
+which holds the whole patch tracker. The drop of every load at 1.25 times is listed in
+*Bunbury-XFB integration notes*, section Power.
 
 Power grid
 ==========
@@ -864,8 +867,9 @@ M7 VSS strap. At 1.2 GHz the worst drops of the workload and of BIST on the bank
 on the corner vertex caches accrue mostly in the lateral run along M8 to the M9 strap
 under the nearest bump of the rail, about half of the drop at bank 0 and four fifths at
 vertex cache 0, so the second pairs go where that run is long and the load is dense.
-The primitive buffers' tier keeps one pair, because its loads stay at or below 2.1%
-with it. M8 carries no signal wire, so the pairs take no routing track, and M7 and the
+The primitive buffers' tier keeps one pair, because its BIST loads stay at or below 2.1%
+with it on the tree-stage layout of run 16 (2.48% on the release layout of run 23, worst
+at a clock buffer, within the 3%). M8 carries no signal wire, so the pairs take no routing track, and M7 and the
 layers below keep their straps.
 
 The block lands on the chip's array at an offset that is not known in advance. The IR
@@ -1030,8 +1034,7 @@ view over the instances of that type, and a type without a shortfall takes none,
 macro is counted below its rule figure. The primitive buffers and the vertex caches are
 both ``fakeram7_64x256`` and share one figure. At the grade the rule gives 4.8 mW for an
 access every cycle, and the workload's access rates give the figures below. The views
-are those of the power table of the grade's first sign-off run on release 1.2's RTL
-(run 16), in mW:
+are those of release 2.0's power table (run 23), in mW:
 
 .. list-table::
    :header-rows: 1
@@ -1046,15 +1049,15 @@ are those of the power table of the grade's first sign-off run on release 1.2's 
    * - primitive buffers, 4
      - 50%
      - 2.4
-     - 1.694 to 1.887
-     - 2.400 to 2.593
-     - 9.86 (9.6)
+     - 1.663 to 1.873
+     - 2.400 to 2.610
+     - 9.91 (9.6)
    * - vertex caches, 4
      - 16.5%
      - 0.792
-     - 0.623 to 0.640
-     - 1.329 to 1.346
-     - 5.35 (3.168)
+     - 0.622 to 0.640
+     - 1.359 to 1.377
+     - 5.47 (3.168)
    * - descriptor banks, 2
      - 0.5%
      - 0.024
@@ -1064,13 +1067,13 @@ are those of the power table of the grade's first sign-off run on release 1.2's 
    * - all ten
      -
      -
-     - 9.84 in all
+     - 9.76 in all
      -
-     - 15.49 (12.82)
+     - 15.65 (12.82)
 
-The largest shortfall is that of primitive buffer 3, 2.4 - 1.694 mW, so
-``fakeram7_64x256`` takes 0.706 mW. The banks' views alone exceed 0.024 mW, so
-``fakeram_32x46`` takes no ``macro_mw``. The ten macros then count 15.49 mW against the
+The largest shortfall is that of primitive buffer 3, 2.4 - 1.663 mW, so
+``fakeram7_64x256`` takes 0.737 mW. The banks' views alone exceed 0.024 mW, so
+``fakeram_32x46`` takes no ``macro_mw``. The ten macros then count 15.65 mW against the
 rule's 12.82 mW, the excess being the vertex caches' share of the buffers' figure and
 the banks' leakage.
 
@@ -1102,12 +1105,10 @@ the sign-off read 1.638% on VDD and 1.888% on VSS (run 15). Release 1.2's views 
 the primitive buffers 1.496 to 1.614 mW, so the largest shortfall is 0.504 mW and
 release 1.1's 0.516 mW still keeps every macro at or above its rule figure.
 
-Release 2.0's sign-off (run 20) is fed at release 1.2's points, at the same two
-offsets. The sweep was not run on the grade's sign-off load, so whether those offsets
-are still each rail's worst is unchecked. Release 2.0's views (run 20) charge the
-primitive buffers 1.663 to 1.873 mW, so the largest shortfall is 0.737 mW. The 0.706 mW
-taken from run 16 leaves primitive buffer 3 at 2.369 mW, 0.031 mW below its rule figure
-of 2.4 mW.
+Release 2.0's sign-off load peaks at the same two offsets, and ``make ir-feed-check``
+passes on run 23, with VDD fed at (35, 55 um) through 80 points and VSS at (45, 5 um)
+through 76. The sweep predicted 2.07% on VDD and 2.14% on VSS, above the
+sign-off's figures in `Implementation targets`_.
 
 Sizing
 ------
@@ -1135,7 +1136,7 @@ and other cells.
    * - part
      - release 1.1 (run 11)
      - release 1.2 (run 15)
-     - release 2.0 (run 20)
+     - release 2.0 (run 23)
    * - cells of the synthesized netlist, scan flops swapped in place
      - 40,428
      - 40,573
@@ -1172,10 +1173,7 @@ fewer. Release 2.0 places 1,113 cells more than release 1.2: 415 more of the syn
 netlist, 520 more repair buffers, and 174 more hold and delay cells, although the vertex
 data inputs' delay cells alone are 256. Its other cells are 34 tie cells, 16 scan output
 gates, two scan clock pads and the four pads in front of the W register's clock gates.
-For run 20 the parts are counted by the rules of ``scripts/cell_parts.py``, with the
-synthesized netlist and the other cells told apart by their instance names, because the
-run's synthesized netlist was not kept. The synthesized count so found equals the
-sign-off's count of logic cells.
+The synthesized count of run 23 equals the sign-off's count of logic cells.
 
 RTL freeze
 ----------
@@ -1428,7 +1426,7 @@ delays are new (`Clock structure`_).
 
 The grade's clock trees are built afresh. At SS the mean insertion delay of
 ``core_clk`` is 319.0 ps against release 1.2's 334.5 ps, and that of ``fabric_clk``
-295.5 ps against 296.2 ps (run 20). The integration notes give the figures at every
+295.5 ps against 296.2 ps (run 23). The integration notes give the figures at every
 corner.
 
 The power grid changed for the grade on M8 alone (`Power grid`_), because the drop
@@ -1457,15 +1455,17 @@ script read on that layout at 1.25 times, worst of the 200 offsets, VDD / VSS:
      -
      - 1.13% / 1.05%
 
-Run 20's sign-off IR and the loads left unchecked on it are given in `Implementation
-targets`_.
+On release 2.0's own layout (run 23) the functional workload reads 2.54% / 2.63%, and
+memory BIST of descriptor bank 0 is the heaviest load on both rails (`Implementation
+targets`_).
 
 Release 2.0 places 48,844 standard cells, 1,113 more than release 1.2 (`Sizing`_). The
-workload draws 32.72 mW at TT in the sign-off of run 20, 27.25 pJ a core cycle, against
+workload draws 32.97 mW at TT in the sign-off of run 23, 27.46 pJ a core cycle, against
 release 1.2's 25.75 mW and 25.75 pJ at 1.0 GHz. Outside the SRAMs it draws 17.31 mW,
-14.42 pJ a core cycle, against 12.97 mW and 12.97 pJ. The SRAMs count 15.40 mW, their
-views and ``macro_mw`` at the grade's rule. Power is reported for the grade and is held
-to no target.
+14.42 pJ a core cycle, against 12.97 mW and 12.97 pJ. Of that the clock network takes
+4.85 mW, the registers 7.67 mW and the combinational logic 4.79 mW. The SRAMs count
+15.65 mW, their views and ``macro_mw`` at the grade's rule. Leakage is 1.34 mW of the
+total. Power is reported for the grade and is held to no target.
 
 Protocol model
 ==============

@@ -35,7 +35,7 @@ commits differ only in the make file and ``signoff/pending``. Release 1.2 is
   PASS  record       18 of 18 items passed
   SIGNOFF PASS xfb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-.. image:: images/final.png
+.. image:: images/run15_final.png
 
 The picture is the final layout without the supply straps on M8 and M9.
 

@@ -25,7 +25,8 @@ well, and these paths are the ones that func setup needs short. The own checks d
 run on this database (the work tree's head moved during the sign-off, so the make file
 began to rebuild the layout, and the run was stopped).
 
-The placed chains were 997 to 1,052 flops, 5.2% apart, against the 5% target::
+The placed chains were 997 to 1,052 flops, 5.2% of the longest apart (5.5% of the shortest,
+as the chain check counts), against the 5% target::
 
     scan: 16 chains of 997 to 1052 flops
     FAIL chain lengths 997 to 1052 differ by 5.2%, over 5%

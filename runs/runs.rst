@@ -240,3 +240,13 @@ area without taps and fill.
      - 0 router
      - not counted
      - `20_grade_closure.rst`
+   * - 23
+     - ``ab25241`` (layout), ``72a0040`` (chain check)
+     - release 2.0 from a clean checkout, PASS (28 passed), own checks passed but the chain spread (listed open)
+     - +15.1
+     - 0
+     - +3.3
+     - none
+     - 0 router, 0 deck
+     - 9,208
+     - `23_release_2_0.rst`
