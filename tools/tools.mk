@@ -82,6 +82,8 @@ SIM_TIMESCALE := --timescale 1ns/1ps
 # line), and the bash pattern of that line for a failed assertion with the given label
 SIM_FIRST_ERROR = grep -m 1 -A 1 '^ERROR: ' $(1) | paste -s -d ' '
 SIM_ASSERTION_FAILED = *"[ProcAssertFail]"*" Scope: "*".$(1)"
+# the message of every error report of a log, one a line, without its source position
+SIM_ERRORS = sed -n 's/^ERROR: [^:]*:[0-9]*: //p' $(1)
 
 # the four tools of the flow must be on the path
 .PHONY: tools-check
