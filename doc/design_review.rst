@@ -15,7 +15,7 @@ runs, named as the testbench names them), the project's own checks (make targets
 ``ir-drop``, and the floorplan check ``scripts/check_floorplan.py``), the flow's
 reports, the protocol models (``make model``, described in *Bunbury-XFB protocol
 models*) and the sign-off command. Where something is not covered yet, the cell says
-so. All twelve bench runs pass on the RTL, and the rate of one stream reads 6.000
+so. All twelve bench runs pass on the RTL at 1.0 ns, and the rate of one stream reads 6.000
 cycles per triangle against the goal of 6 (bench run ``single_stream``, since run 04).
 At the 1.2 GHz grade the bench runs at both core periods, with the registers run judged
 as section `The 1.2 GHz speed grade`_ describes.
@@ -522,14 +522,64 @@ working its cases at the new period.
 The bench runs twelve tests at each core period, 0.833 and 1.0 ns, with ``fabric_clk``
 at 2 ns. At 0.833 ns its ``registers`` run fails in the simulator, on release 1.2's RTL
 as on the grade's, while the sign-off's own bench run passed it. The run's idle-window
-check counts beats still queued at the vertex source as work in the block, which holds
-only while fabric edges fall on every second core edge. At the ratio of 1:2.4 fifteen
-``STATUS`` reads sample a cycle in which the block is truly idle (a strip's trailing
-pair held, no vertex inside) and are flagged. The block behaves alike in core cycles at
-both ratios. At 0.833 ns ``make sim`` therefore judges the run with the project's idle
-probe, which checks each ``STATUS`` read and each write of an idle register against the
-core cycles that it can have sampled, and which fails on two faulty copies of the idle
-term, one that ignores outstanding writes and one set 20 cycles late. The locked idle-window sweep also weakens at
-0.833 ns: it has no write refused while ``ENABLE`` is clear (20 at 1.0 ns) and reads
-``STATUS`` 175 times during drains (225 at 1.0 ns). That coverage is not recovered at
-the grade's ratio, and row DR-10 rests on the 1.0 ns run for it.
+check counts beats still queued at the vertex source as work in the block, and its
+margins of 9 and 13 core cycles assume two core cycles per fabric cycle. At the ratio
+of 1:2.4 fifteen ``STATUS`` reads, each the first read of a sweep step with no delay,
+sample a cycle in which the block is truly idle (a strip's trailing pair held, no vertex
+inside) and are flagged. The block behaves alike in core cycles at both ratios.
+
+The failure is open and listed in ``signoff/pending`` as
+``locked-bench-registers-grade``. ``make sim`` runs the plain run at 0.833 ns and
+reports it open only while its error reports and ``BENCH`` lines are exactly those of
+``tests/idle/registers_grade.txt`` and the key is listed. A pass while the key is listed,
+and any other failure, time-out or crash, fails. Beside it the project's idle probe
+judges the same run, checking each ``STATUS`` read and each write of an idle register
+against the core cycles that it can have sampled. The probe fails on two faulty copies
+of the idle term, one that ignores outstanding writes and one set 20 cycles late. The
+random starts judge the run at 0.833 ns with the probe only. The locked idle-window
+sweep also weakens at 0.833 ns: it has no write refused while ``ENABLE`` is clear (20 at
+1.0 ns) and reads ``STATUS`` 175 times during drains (225 at 1.0 ns). That coverage is
+not recovered at the grade's ratio, and row DR-10 rests on the 1.0 ns run for it.
+
+A change of the bench was tried on a copy outside the repository, since ``tb/`` is
+locked. Margins taken from both periods alone leave the same 15 reads failing, because
+the traffic that flags them starts after the cycle that the read sampled. The change
+therefore also counts as traffic only beats taken or inside the block, predicted writes
+and unanswered bursts, and keeps it for the last 64 core cycles. An access is performed
+one core cycle and four to five fabric cycles before the bench sees an OKAY response,
+and one fabric cycle earlier for an ERROR one (9 to 11 core cycles for OKAY at 1.0 ns,
+10 to 14 at 0.833 ns). ``IDLE`` read 1, or an idle register written, is an error when
+every cycle that can have performed the access came two cycles after one with traffic. A
+refused write is an error when the last traffic came more than two cycles before the
+earliest of them. The ``registers`` run with seed 1 gave these results (errors
+reported):
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - locked bench, 0.833 ns
+     - locked bench, 1.0 ns
+     - changed bench, 0.833 ns
+     - changed bench, 1.0 ns
+   * - RTL
+     - fail (15)
+     - pass
+     - pass
+     - pass
+   * - idle term without writes
+     - fail (22)
+     - fail (25)
+     - fail (51)
+     - fail (82)
+   * - idle term 20 cycles late
+     - fail (248)
+     - fail (232)
+     - fail (244)
+     - fail (196)
+
+The changed bench also passed the ``registers`` run on the RTL at core periods of 0.7,
+0.75, 0.8, 0.9, 0.95 and 1.1 ns, and its other eleven runs at 0.833 and 1.0 ns. It still
+refuses no write with ``ENABLE`` clear at 0.833 ns, because its sweep is unchanged.
+Verilator's lint gives it the same warnings as the locked bench, but it was not run in
+the sign-off's simulator.

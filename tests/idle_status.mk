@@ -54,3 +54,41 @@ $(addprefix check-faults-idle-,$(IDLE_FAULTS)): check-faults-idle-%: $(IDLE_FAUL
 	python3 tests/idle/idle_verdict.py --expect-fault $$? $(IDLE_FAULT_BUILD)/$*/run.log
 
 check-faults: check-faults-idle
+
+# The locked bench's own registers run at the grade's period, without the probe. It fails
+# there with the error reports listed in REGISTERS_GRADE_KNOWN, and that failure is
+# reported open while the pending list holds REGISTERS_GRADE_KEY. A crash, a time-out or any
+# other report fails, and so does a pass while the key is listed.
+REGISTERS_GRADE_PERIOD_NS := 0.833
+REGISTERS_GRADE_KEY := locked-bench-registers-grade
+REGISTERS_GRADE_KNOWN := tests/idle/registers_grade.txt
+REGISTERS_GRADE_PENDING ?= signoff/pending
+REGISTERS_GRADE_CASES := $(BENCH_BUILD)/registers-grade-cases
+
+# $(call registers_grade,LOG,PENDING,PLUSARGS): the run and its verdict
+registers_grade = mkdir -p $(dir $(1)); \
+	timeout 300 $(BENCH_LAUNCHER) +test=registers $(3) +period_ns=$(REGISTERS_GRADE_PERIOD_NS) > $(1) 2>&1; \
+	status=$$?; $(call SIM_ERRORS,$(1)) > $(1).errors; \
+	python3 tests/idle/registers_grade.py $$status $(1) $(1).errors $(REGISTERS_GRADE_KNOWN) $(2) $(REGISTERS_GRADE_KEY)
+
+.PHONY: sim-registers-grade check-faults-registers-grade
+sim-registers-grade: $(BENCH_LAUNCHER)
+	@$(call registers_grade,$(BENCH_BUILD)/$(REGISTERS_GRADE_PERIOD_NS)ns/registers.locked.log,$(REGISTERS_GRADE_PENDING))
+
+# $(call registers_grade_case,NAME,PENDING,PLUSARGS,TEXT): the verdict must fail and say TEXT
+registers_grade_case = if verdict=$$($(call registers_grade,$(REGISTERS_GRADE_CASES)/$(1).log,$(2),$(3))); then \
+		echo "FAIL: the $(1) case passed: $$verdict"; exit 1; \
+	elif [[ "$$verdict" != *"$(4)"* ]]; then echo "FAIL: the $(1) case failed otherwise: $$verdict"; exit 1; fi; \
+	echo "caught: $(1): $$verdict"
+
+# the known failure with a pending list that lacks the key, and a different failure of the
+# run with the key listed
+check-faults-registers-grade: $(BENCH_LAUNCHER)
+	@mkdir -p $(REGISTERS_GRADE_CASES)
+	@grep -v '^$(REGISTERS_GRADE_KEY)[[:space:]]' signoff/pending > $(REGISTERS_GRADE_CASES)/pending; \
+	if cmp -s signoff/pending $(REGISTERS_GRADE_CASES)/pending; then \
+		echo "FAIL: signoff/pending has no $(REGISTERS_GRADE_KEY) row to leave out"; exit 1; fi
+	@$(call registers_grade_case,unlisted,$(REGISTERS_GRADE_CASES)/pending,,lists no $(REGISTERS_GRADE_KEY))
+	@$(call registers_grade_case,reset_value,signoff/pending,+model_fault=reset_value,not the known failure)
+
+check-faults: check-faults-registers-grade

@@ -67,22 +67,30 @@ $(addprefix sim-,$(BENCH_TESTS)): sim-%: $(BENCH_LAUNCHER)
 		+period_ns=$(BENCH_PERIOD_NS)
 
 # The registers run's idle-window check holds only where fabric edges fall on every second
-# core edge. At other ratios the run is judged with the idle probe (tests/idle_status.mk).
+# core edge. At other ratios the idle probe judges the run as well (tests/idle_status.mk),
+# and at the grade's period the plain run is reported open while the pending list holds it.
 sim: $(BENCH_LAUNCHER)
-	@passed=0; failed=0; \
+	@passed=0; open=0; failed=0; \
 	for period in $(BENCH_PERIODS); do \
 		for test in $(BENCH_TESTS); do \
-			if [ "$$test" = registers ] && [ "$$period" != 1 ]; then target=sim-idle-status-bench; \
-			else target=sim-$$test; fi; \
-			if $(MAKE) --no-print-directory $$target BENCH_PERIOD_NS=$$period; then passed=$$((passed + 1)); \
-			else failed=$$((failed + 1)); fi; \
+			targets=sim-$$test; \
+			if [ "$$test" = registers ] && [ "$$period" != 1 ]; then targets=sim-idle-status-bench; fi; \
+			if [ "$$test" = registers ] && [ "$$period" = $(REGISTERS_GRADE_PERIOD_NS) ]; then \
+				targets="$$targets sim-registers-grade"; fi; \
+			for target in $$targets; do \
+				verdict=$$($(MAKE) --no-print-directory $$target BENCH_PERIOD_NS=$$period 2>&1); status=$$?; \
+				echo "$$verdict"; \
+				if [ $$status -ne 0 ]; then failed=$$((failed + 1)); \
+				elif grep -q '^open: ' <<< "$$verdict"; then open=$$((open + 1)); \
+				else passed=$$((passed + 1)); fi; \
+			done; \
 		done; \
 	done; \
-	echo "bench: $$passed passed, $$failed failed"; \
+	echo "bench: $$passed passed, $$open open, $$failed failed"; \
 	test $$failed -eq 0
 
 # The bench must fail on each bad input listed in tests/cases/bench_faults.txt. They run at
-# 1.0 ns, since at 0.833 ns the registers run fails without a fault.
+# 1.0 ns, since at 0.833 ns the registers run fails without a fault (tests/idle_status.mk).
 check-faults-bench: $(BENCH_LAUNCHER)
 	@tests/bench_faults.sh $(BENCH_LAUNCHER) tests/cases/bench_faults.txt $(BENCH_BUILD)/faults 1
 

@@ -103,7 +103,7 @@ of 124 core cycles (103 ns at 1.2 GHz).
 |---|---|
 | `make test` | the CI test command: sign-off checks lock, design, bench, coverage and mutants |
 | `bash .ci/run` | everything CI runs |
-| `make sim` | the twelve bench runs on the simulator at core periods of 0.833 and 1.0 ns; `make sim-random-start` repeats them from random starts |
+| `make sim` | the twelve bench runs on the simulator at core periods of 0.833 and 1.0 ns, the `registers` run at 0.833 ns both as written (open) and with the idle probe; `make sim-random-start` repeats them from random starts |
 | `make response` | the workload and the single stream at 0.833 ns with write responses held at given latencies |
 | `make reset-grade` | the reset checks at 0.833 ns, on the RTL and the netlists |
 | `make final` | synthesis, floorplan with the power grid, placement, scan, clock trees, routing, GDS and timing views |
@@ -167,12 +167,6 @@ space (for example under `/var/cache`) before the first build.
   each rail at its worst offset.
 - The reset lengths hold at the grade (26.0 ns needed, 26.7 ns given), checked by the own
   reset test at 0.833 ns beside the locked one.
-- The locked bench passes in the sign-off at the grade's 0.833 ns and in the simulator at
-  1.0 ns. In the simulator its `registers` run fails at 0.833 ns: its idle-window check counts beats still queued at
-  the source as work in the block, which holds only while fabric edges fall on every
-  second core edge, and the block behaves alike in core cycles at both ratios. An own
-  probe (tests/idle) judges that run at 0.833 ns instead (*Bunbury-XFB design review*,
-  section The 1.2 GHz speed grade).
 
 ## Open
 
@@ -193,9 +187,13 @@ space (for example under `/var/cache`) before the first build.
 - Own IR figures of the grid at 1.25 times leave 0.15 points on VDD at descriptor bank 0
   (2.85%), and the W register delays were set from run 18's extracted timing, so a
   different placement needs them set again (runs 21 and 22 show how far they move).
-- The locked bench's idle-window sweep at 0.833 ns refuses no write with ENABLE clear
-  (20 at 1.0 ns) and reads STATUS 175 times in drains (225 at 1.0 ns); that coverage is
-  not recovered at the grade's ratio.
+- The locked bench's `registers` run fails in the simulator at 0.833 ns with 15 reports
+  of `STATUS.IDLE` read 1 with traffic, and is listed in `signoff/pending`. Its
+  idle-window check counts beats queued at the source as traffic and assumes two core
+  cycles per fabric cycle. `make sim` runs it as written and reports it open, beside the
+  own idle probe (tests/idle), which passes it. At 0.833 ns the sweep also refuses no
+  write with ENABLE clear, against 20 at 1.0 ns (*Bunbury-XFB design review*, section The
+  1.2 GHz speed grade).
 - Five mutants survive the sign-off's draw at the grade (bars met). Three cannot change
   the ports. The BIST's CLEAR address constant changes the address only while the chip
   enable is low. Bit 6 of the descriptor queue's bank count needs 64 records in the
