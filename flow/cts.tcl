@@ -64,28 +64,6 @@ proc mean_arrival {pins} {
     expr {$total / [llength $pins]}
 }
 
-# takes a buffer of the clock network out and joins its loads to its input's net; the
-# resizer refuses buffers on a clock's root, and the muxes stay untouched but for the pin
-proc unbuffer {name} {
-    set inst [[ord::get_db_block] findInst $name]
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    set loads {}
-    foreach iterm [$output getITerms] {
-        if {[$iterm getInst] ne $inst} { lappend loads $iterm }
-    }
-    foreach iterm $loads {
-        set load [$iterm getInst]
-        set kept [$load isDoNotTouch]
-        $load setDoNotTouch 0
-        $iterm disconnect
-        $iterm connect $input
-        $load setDoNotTouch $kept
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-}
-
 # Pads delay a net by buffers in front of all its loads while the measured arrival stays short
 # of the target, and each is sized to come nearest. A pad adds some 13 ps at SS at least, so
 # it goes again where the net comes nearer without it, and the size of the net's own driver
@@ -273,50 +251,6 @@ estimate_parasitics -placement
 foreach {clock target} $clock_latency_targets {
     pad_net [get_name [get_nets -of_objects [get_pins ${clock}_buffer*/Y]]] \
         [list mean_clock_arrival $clock slow] $target $clock
-}
-detailed_placement
-
-# The W register's bytes are timed from axi_wready on one side and to the axi_wdata pins on
-# the other, both against the mean arrival of the core clock's registers, and at SS the
-# ready side falls short while the pin side has slack to spare. Each group's gated clock is
-# therefore delayed in front of its gate by the amount that, on run 18's extracted timing,
-# leaves both sides alike.
-proc write_group_arrival {group} {
-    set pins {}
-    for {set lane [expr {8 * $group}]} {$lane < 8 * $group + 8} {incr lane} {
-        lappend pins {*}[get_pins "u_write_path.g_lane\\\[$lane\\\].u_combine_lane.wdata*/CLK"]
-    }
-    mean_arrival $pins
-}
-estimate_parasitics -placement
-foreach group {0 1 2 3} delay $write_group_delays {
-    set gate "u_write_path.g_group\\\[$group\\\].u_wdata_gate.g_flops.u_cell"
-    set start [write_group_arrival $group]
-    set target [expr {$start + $delay}]
-    set before $start
-    set pads 0
-    while {$target - $before > $clock_pad_tolerance && $pads < $clock_pads_most} {
-        set pad [get_name [insert_buffer -buffer_cell [lindex $clock_pad_cells 0] -load_pins [get_pins $gate/CLK] \
-            -buffer_name write_group${group}_pad -net_name write_group${group}_padded]]
-        set best [list [expr {abs($target - $before)}] ""]
-        foreach cell $clock_pad_cells {
-            replace_cell $pad $cell
-            estimate_parasitics -placement
-            set miss [expr {abs($target - [write_group_arrival $group])}]
-            if {$miss < [lindex $best 0]} { set best [list $miss $cell] }
-        }
-        if {[lindex $best 1] eq ""} {
-            unbuffer $pad
-            estimate_parasitics -placement
-            break
-        }
-        replace_cell $pad [lindex $best 1]
-        estimate_parasitics -placement
-        set before [write_group_arrival $group]
-        incr pads
-    }
-    puts [format "clock: W register group %d at %.1f ps, %.1f later after %d pads" $group $before \
-        [expr {$before - $start}] $pads]
 }
 detailed_placement
 

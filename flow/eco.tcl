@@ -1,24 +1,205 @@
-# One ECO round on the routed database: the edits in the file of ECO_EDITS (netlist changes,
-# resizing or a repair command), then placement and routing of what they changed alone.
+# The W register delays and hold are set once more on the extracted wires of the routed
+# database, because the estimates before routing read the ready ports' paths in capture up
+# to 30 ps away from the extraction. The wiring is then laid anew from the global routes on,
+# which takes a few minutes at this size.
 set design_input $::env(FLOW_BUILD)/5_route.odb
 set tree_built 1
 source flow/setup.tcl
 source flow/steps.tcl
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 
-# sign-off's own parasitics where given, so that the round starts from its slack
-if {[info exists ::env(ECO_SPEF)]} {
-    foreach scene [lmap scene [sta::scenes] { $scene name }] {
-        read_spef -corner $scene $::env(ECO_SPEF)
-    }
-} else {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-}
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 report_stage 5_eco_before
 
-global_route -start_incremental
-source $::env(ECO_EDITS)
+# The W register delays of the clock tree stage rest on estimates, so each group's buffers in
+# front of its gate are set again on the extracted wires: one buffer more, one less or one
+# of another size, while that raises the lesser of the pin side and the ready side that will
+# be left once hold repair has padded the bytes to the margin (at FF a buffer costs the
+# ready side about twice what it gives hold).
+proc write_pads {group} {
+    set pads {}
+    set iterm [[ord::get_db_block] findInst "u_write_path.g_group\\\[$group\\\].u_wdata_gate.g_flops.u_cell"]
+    set iterm [$iterm findITerm CLK]
+    while {1} {
+        set driver [[[$iterm getNet] getFirstOutput] getInst]
+        if {![string match write_group${group}_pad* [$driver getName]]} break
+        lappend pads [$driver getName]
+        set iterm [$driver findITerm A]
+    }
+    return $pads
+}
+
+# The bytes' hold must stay at the margin, and hold repair then pads the pins' paths where
+# they fall short, which costs the pin side as much at SS and about twice as much at FF.
+proc write_score {group} {
+    lassign [write_sides $group] ready pins holds pin_holds
+    set short 0.0
+    foreach {corner hold mode} $holds {
+        set short [expr {max($short, $::eco_hold_margin - $hold)}]
+    }
+    set cost 0.0
+    foreach {corner hold} $pin_holds {
+        set missing [expr {max(0.0, $::eco_hold_margin - $hold)}]
+        if {$corner eq "fast"} { set missing [expr {2 * $missing}] }
+        set cost [expr {max($cost, $missing)}]
+    }
+    set value [expr {min($ready, $pins - $cost) - 100 * max(0.0, $short)}]
+    list $value $ready $pins $holds $pin_holds
+}
+
+# The earlier hold repairs padded these paths for the delays of that time, so their padding
+# is taken out first: hold buffers in front of the bytes and behind them up to the pins' own
+# buffers, and a pin's buffer that became a delay cell or a hold buffer turns back into a
+# plain buffer.
+set port_buffer_cell BUFx4_ASAP7_75t_L
+set taken 0
+proc take_out_padding {iterm} {
+    while {1} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} return
+        set inst [$driver getInst]
+        if {![string match hold* [$inst getName]]} return
+        unbuffer [$inst getName]
+        incr ::taken
+    }
+}
+for {set group 0} {$group < 4} {incr group} {
+    foreach pin [group_bytes $group] {
+        set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+        take_out_padding [$inst findITerm D]
+    }
+    foreach port [group_pins $group] {
+        set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+        set name [[[$net getFirstOutput] getInst] getName]
+        if {[string match HB* [[[[ord::get_db_block] findInst $name] getMaster] getName]]} {
+            replace_cell $name $port_buffer_cell
+            incr taken
+        }
+        take_out_padding [[[ord::get_db_block] findInst $name] findITerm A]
+    }
+}
+puts "clock: $taken hold buffers and delay cells taken out of the W register's port paths"
+
+# Copies of load and its complement are kept whole from synthesis on, so that no two lane
+# groups or flop groups share one; a hold buffer in front of one of their flops is allowed.
+unset_dont_touch [get_nets {u_write_path.u_write_arbiter.load* u_write_path.u_write_arbiter.hold*}]
+
+# the gate's own size trims what whole buffers leave
+set write_gate_cells {}
+foreach size {1 2 3 4 5} {
+    foreach flavour {L R} { lappend write_gate_cells ICGx${size}_ASAP7_75t_$flavour }
+}
+
+for {set group 0} {$group < 4} {incr group} {
+    set gate "u_write_path.g_group\\\[$group\\\].u_wdata_gate.g_flops.u_cell"
+    set score [write_score $group]
+    puts [format "clock: W register group %d on the extracted wires with %d buffers: ready side %.1f ps, pin side %.1f ps, hold %s, at the pins %s" \
+        $group [llength [write_pads $group]] {*}[lrange $score 1 4]]
+    for {set step 0} {$step < $write_pads_most} {incr step} {
+        set best [list [lindex $score 0] ""]
+        set pads [write_pads $group]
+        # one buffer more
+        set pad [get_name [insert_buffer -buffer_cell [lindex $clock_pad_cells 0] -load_pins [get_pins $gate/CLK] \
+            -buffer_name write_group${group}_pad -net_name write_group${group}_padded]]
+        foreach cell $clock_pad_cells {
+            replace_cell $pad $cell
+            set value [lindex [write_score $group] 0]
+            if {$value > [lindex $best 0] + 0.5} { set best [list $value [list add $cell]] }
+        }
+        unbuffer $pad
+        # another size
+        set index 0
+        foreach pad $pads {
+            set kept [[[[ord::get_db_block] findInst $pad] getMaster] getName]
+            foreach cell $clock_pad_cells {
+                replace_cell $pad $cell
+                set value [lindex [write_score $group] 0]
+                if {$value > [lindex $best 0] + 0.5} { set best [list $value [list size $index $cell]] }
+            }
+            replace_cell $pad $kept
+            incr index
+        }
+        # another gate
+        set kept [[[[ord::get_db_block] findInst $gate] getMaster] getName]
+        foreach cell $write_gate_cells {
+            replace_cell $gate $cell
+            set value [lindex [write_score $group] 0]
+            if {$value > [lindex $best 0] + 0.5} { set best [list $value [list gate $cell]] }
+        }
+        replace_cell $gate $kept
+        # one buffer less, the one nearest the gate
+        if {[llength $pads]} {
+            set pad [lindex $pads 0]
+            set inst [[ord::get_db_block] findInst $pad]
+            set kept [[$inst getMaster] getName]
+            lassign [$inst getLocation] pad_x pad_y
+            unbuffer $pad
+            set value [lindex [write_score $group] 0]
+            if {$value > [lindex $best 0] + 0.5} { set best [list $value [list remove]] }
+            insert_buffer -buffer_cell $kept -load_pins [get_pins $gate/CLK] \
+                -location [list [expr {$pad_x / double($dbu)}] [expr {$pad_y / double($dbu)}]] \
+                -buffer_name write_group${group}_pad -net_name write_group${group}_padded
+        }
+        set change [lindex $best 1]
+        if {$change eq ""} break
+        switch [lindex $change 0] {
+            add {
+                set pad [get_name [insert_buffer -buffer_cell [lindex $change 1] -load_pins [get_pins $gate/CLK] \
+                    -buffer_name write_group${group}_pad -net_name write_group${group}_padded]]
+            }
+            size { replace_cell [lindex [write_pads $group] [lindex $change 1]] [lindex $change 2] }
+            remove { unbuffer [lindex [write_pads $group] 0] }
+            gate { replace_cell $gate [lindex $change 1] }
+        }
+        set score [write_score $group]
+        puts "clock: W register group $group: $change"
+    }
+    puts [format "clock: W register group %d set with %d buffers and %s: ready side %.1f ps, pin side %.1f ps, hold %s, at the pins %s" \
+        $group [llength [write_pads $group]] [[[[ord::get_db_block] findInst $gate] getMaster] getName] {*}[lrange $score 1 4]]
+}
+
+# The lane groups' loaded and held flops register load and its complement straight from the
+# ready ports' first gates, whose nets are kept, so in capture their hold is short by the
+# skew allowed between the scan clocks. Each that falls under the margin takes the buffer in
+# front of D that brings its hold to the margin at the least cost of setup.
+set select_pad_cells {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
+proc flop_slacks {pin} {
+    set setup [worst [find_timing_paths -to $pin -path_delay max -corner func_slow -group_path_count 1]]
+    set hold inf
+    foreach mode $::modes {
+        foreach corner $::corners {
+            set hold [expr {min($hold, [worst [find_timing_paths -to $pin -path_delay min -corner ${mode}_$corner \
+                -group_path_count 1]])}]
+        }
+    }
+    list $setup $hold
+}
+foreach pin [get_pins {u_write_path.g_group*.loaded*/D u_write_path.g_group*.held*/D}] {
+    lassign [flop_slacks $pin] setup hold
+    if {$hold >= $eco_hold_margin} continue
+    set buffer [get_name [insert_buffer -buffer_cell [lindex $select_pad_cells 0] -load_pins $pin \
+        -buffer_name select_hold -net_name select_hold]]
+    set best [list -inf ""]
+    foreach cell $select_pad_cells {
+        replace_cell $buffer $cell
+        lassign [flop_slacks $pin] new_setup new_hold
+        set value [expr {min($new_hold - $eco_hold_margin, $new_setup - $setup_margin)}]
+        if {$value > [lindex $best 0]} { set best [list $value $cell $new_setup $new_hold] }
+    }
+    replace_cell $buffer [lindex $best 1]
+    puts [format "hold: %s from %.1f to %.1f ps with %s, setup %.1f to %.1f ps" [get_full_name $pin] $hold \
+        [lindex $best 3] [lindex $best 1] $setup [lindex $best 2]]
+}
+
+repair_hold $eco_hold_margin
 detailed_placement
-global_route -end_incremental
+
+# wiring again
+foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+route_globally $build/reports/eco.congestion.rpt
 detailed_route -output_drc $build/reports/eco.drc.rpt \
     -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
     -droute_end_iter $detail_route_iterations

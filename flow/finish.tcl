@@ -1,4 +1,4 @@
-set design_input $::env(FLOW_BUILD)/5_route.odb
+set design_input $::env(FLOW_BUILD)/5_eco.odb
 set tree_built 1
 source flow/setup.tcl
 

@@ -21,15 +21,17 @@ endef
 
 $(eval $(call flow_stage,1_floorplan,flow/floorplan.tcl flow/pins.tcl flow/power.tcl flow/scan.tcl \
 	floorplan/pin_order.csv,$(SYNTH_DIR)/inputs.sum,floorplan,$(SYNTH_DIR)/$(TOP).v))
-$(eval $(call flow_stage,2_place,flow/place.tcl flow/scan.tcl,$(FLOW_DIR)/1_floorplan.sum,place,\
+$(eval $(call flow_stage,2_place,flow/place.tcl flow/scan.tcl flow/port_regions.tcl flow/port_fanout.tcl,$(FLOW_DIR)/1_floorplan.sum,place,\
 	$(FLOW_DIR)/1_floorplan.odb))
 $(eval $(call flow_stage,3_cts,flow/cts.tcl flow/scan.tcl flow/steps.tcl,$(FLOW_DIR)/2_place.sum,cts,$(FLOW_DIR)/2_place.odb))
-$(eval $(call flow_stage,3_repair,flow/repair.tcl flow/steps.tcl,$(FLOW_DIR)/3_cts.sum,repair,$(FLOW_DIR)/3_cts.odb,FLOW_MODE=all))
+$(eval $(call flow_stage,3_skew,flow/skew.tcl flow/steps.tcl,$(FLOW_DIR)/3_cts.sum,skew,$(FLOW_DIR)/3_cts.odb,FLOW_MODE=all))
+$(eval $(call flow_stage,3_repair,flow/repair.tcl flow/steps.tcl,$(FLOW_DIR)/3_skew.sum,repair,$(FLOW_DIR)/3_skew.odb,FLOW_MODE=all))
 $(eval $(call flow_stage,4_global_route,flow/global_route.tcl flow/steps.tcl,$(FLOW_DIR)/3_repair.sum,\
 	global_route,$(FLOW_DIR)/3_repair.odb,FLOW_MODE=all))
 $(eval $(call flow_stage,5_route,flow/route.tcl flow/steps.tcl,$(FLOW_DIR)/4_global_route.sum,route,\
 	$(FLOW_DIR)/4_global_route.odb,FLOW_MODE=all))
-$(eval $(call flow_stage,6_final,flow/finish.tcl,$(FLOW_DIR)/5_route.sum,finish,$(FLOW_DIR)/5_route.odb))
+$(eval $(call flow_stage,5_eco,flow/eco.tcl flow/steps.tcl,$(FLOW_DIR)/5_route.sum,eco,$(FLOW_DIR)/5_route.odb,FLOW_MODE=all))
+$(eval $(call flow_stage,6_final,flow/finish.tcl,$(FLOW_DIR)/5_eco.sum,finish,$(FLOW_DIR)/5_eco.odb))
 
 # GDS and the Liberty views, one session a corner, from the final database
 FINAL_DIR := $(FLOW_DIR)/final
@@ -51,13 +53,7 @@ timing-%: $(FLOW_DIR)/%.odb
 		|| { tail -20 $(FLOW_DIR)/timing.$*.log; exit 1; }
 	cat $(FLOW_DIR)/reports/$*.all.summary.rpt
 
-# An ECO round on the routed database: make eco ECO_EDITS=file.tcl [ECO_SPEF=parasitics.spef]
-eco: $(FLOW_DIR)/5_route.odb
-	test -f "$(ECO_EDITS)"
-	$(FLOW_ENV) FLOW_MODE=all ECO_EDITS=$(ECO_EDITS) $(if $(ECO_SPEF),ECO_SPEF=$(ECO_SPEF)) $(PNR_RUN) flow/eco.tcl \
-		> $(FLOW_DIR)/5_eco.log 2>&1 || { tail -30 $(FLOW_DIR)/5_eco.log; exit 1; }
-
-.PHONY: floorplan place cts route final views eco ci-flow flow-checks signoff-early floorplan-check pictures check-cases
+.PHONY: floorplan place cts route final views ci-flow flow-checks signoff-early floorplan-check pictures check-cases
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 place: $(FLOW_DIR)/2_place.odb

@@ -1,6 +1,7 @@
 set design_input $::env(FLOW_BUILD)/1_floorplan.odb
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/port_regions.tcl
 
 global_placement -timing_driven -routability_driven -density $place_density \
     -pad_left 1 -pad_right 1 -keep_resize_below_overflow $place_keep_repair
@@ -13,6 +14,8 @@ foreach entry $chains {
     puts "scan: chain $chain in group $group holds [llength $members] flops"
 }
 
+source flow/port_fanout.tcl
+
 # Every port gets a buffer and the wide nets a tree. The test inputs are released from their
 # case values meanwhile, since each of them switches in some mode.
 set held_ports [get_ports {test_mode scan_en bist_mode scan_in[*]}]
@@ -22,6 +25,13 @@ buffer_ports
 foreach port $clock_ports {
     insert_buffer -buffer_cell $clock_port_buffer -net [get_nets -of_objects [get_ports $port]] \
         -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+# The ready inputs drive their first gates, which stand beside their pins, through an input
+# buffer of set size. Their nets stay open to hold repair, since every later net of these
+# short paths is kept.
+foreach port $ready_ports {
+    set port_net [[$block findBTerm $port] getNet]
+    replace_cell [plain_name [[lindex [$port_net getITerms] 0] getInst]] $ready_input_buffer
 }
 # The scan inputs' hold in shift and capture is counted from the mean arrival of their
 # group, and the flow's estimate of these port paths read up to 15.6 ps better than the

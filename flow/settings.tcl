@@ -29,6 +29,18 @@ set max_fanout 48
 set scan_in_delay_cell HB4xp67_ASAP7_75t_R
 set vin_data_delay_cell HB2xp67_ASAP7_75t_R
 
+# port registers and the ready fan-out
+set port_region_fill 0.4
+set port_region_least_rows 4
+set lane_register_pattern {^u_write_path\.g_lane\[(\d+)\]\.u_combine_lane\.wdata\[}
+set control_register_pattern {^u_write_path\.(u_write_arbiter\.(select_|grant|round_robin|axi_|aw_|response_|outstanding)|g_group\[\d\]\.(loaded|held|entry_choice|beat_choice))|^u_vertex_input\.(ready|skid_valid|skid_select|receiving|discarding|skid_end|skid_restart|skid_patch_start|stream|first_restart|first_patch_start|beat_valid|beat_stream|vertex_close|link_error)}
+set ready_gate_net_pattern {^u_write_path\.u_write_arbiter\.(w_open|aw_open|load|hold)\[\d+\]$}
+set ready_ports {axi_awready axi_wready vin_valid}
+set ready_input_buffer BUFx6f_ASAP7_75t_L
+set lane_load_copy 8
+set lane_load_buffer BUFx4_ASAP7_75t_L
+set lane_trunk_buffer BUFx12f_ASAP7_75t_L
+
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
@@ -48,12 +60,14 @@ set group0_clock_mux u_clock_mux_group0.u_mux
 set fabric_latency_buffer BUFx4_ASAP7_75t_L
 set fabric_latency_buffers 40
 set fabric_latency_tolerance 10
-# the W register's gated clocks of groups 0 to 3 are delayed by these (ps at SS)
-set write_group_delays {27 24 35 15}
 set macro_clock_lead 90
 set macro_gate_delay 60
 set macro_gate_offset 1.0
 set macro_clock_wire_cost 0.5
+
+# W register clocks
+set write_hold_floor 10
+set write_pads_most 6
 
 # timing repair
 set setup_margin 10
@@ -69,6 +83,10 @@ set vt_swap_kept {XOR2x1 XOR2x2 XNOR2x1 XNOR2x2}
 set route_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.1 M6 0.05 M7 0.05}
 set route_congestion_iterations 50
 set detail_route_iterations 64
+
+# hold on the routed database: the target of +5 ps, and the 2 to 4 ps by which the flow's
+# extraction read hold in capture better than the sign-off did
+set eco_hold_margin 10
 
 # finish
 set view_grades {slow SS typical TT fast FF}

@@ -5,8 +5,15 @@ proc repair_hold {margin} {
     set_dont_use $::hold_cells
 }
 
+# Design rules and setup on the placement's wires. Buffers that an earlier session put in for
+# another mode's hold stay.
+proc repair_setup {} {
+    estimate_parasitics -placement
+    repair_design
+    repair_timing -setup -setup_margin $::setup_margin -skip_buffer_removal
+}
+
 # Timing repair at the slow and fast corners together: setup first, then hold with margin.
-# Buffers that an earlier session put in for another mode's hold stay.
 proc repair_stage_timing {hold_margin} {
     repair_design
     repair_timing -setup -setup_margin $::setup_margin -skip_buffer_removal
@@ -118,4 +125,91 @@ proc swap_vt_by_slack {thresholds floor} {
         puts [format "vt: %d cells over %s ps to RVT, %d back, %d RVT in all, worst setup %.1f ps" \
             [expr {[llength $chosen] / 3}] $threshold $reverted [dict size $swapped] [worst_slack -max]]
     }
+}
+
+# takes a buffer of the clock network out and joins its loads to its input's net; the
+# resizer refuses buffers on a clock's root, and the muxes stay untouched but for the pin
+proc unbuffer {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} { lappend loads $iterm }
+    }
+    foreach iterm $loads {
+        set load [$iterm getInst]
+        set kept [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $input
+        $load setDoNotTouch $kept
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+# W register groups: the ready side, the pin side and the worst hold at the bytes
+
+proc group_bytes {group} {
+    set pins {}
+    for {set lane [expr {8 * $group}]} {$lane < 8 * $group + 8} {incr lane} {
+        lappend pins {*}[get_pins "u_write_path.g_lane\\\[$lane\\\].u_combine_lane.wdata*/D"]
+    }
+    return $pins
+}
+
+proc group_pins {group} {
+    set names {}
+    for {set bit [expr {64 * $group}]} {$bit < 64 * $group + 64} {incr bit} { lappend names "axi_wdata\[$bit\]" }
+    get_ports $names
+}
+
+proc worst {paths} {
+    set slack inf
+    foreach path $paths { set slack [expr {min($slack, [get_property $path slack])}] }
+    return $slack
+}
+
+# ready side and pin side (setup in func at SS), the worst hold at the bytes over the modes
+# at each corner, and at the pins: {ready pins {corner hold mode ...} {corner hold ...}}
+proc write_sides {group} {
+    set bytes [group_bytes $group]
+    set ready [worst [find_timing_paths -from [get_ports {axi_awready axi_wready}] -to $bytes -path_delay max \
+        -corner func_slow -group_path_count 1 -endpoint_path_count 1]]
+    set pins [worst [find_timing_paths -to [group_pins $group] -path_delay max -corner func_slow \
+        -group_path_count 1 -endpoint_path_count 1]]
+    set holds {}
+    foreach corner $::corners {
+        set hold inf
+        set hold_mode ""
+        foreach mode $::modes {
+            set slack [worst [find_timing_paths -to $bytes -path_delay min -corner ${mode}_$corner \
+                -group_path_count 1 -endpoint_path_count 1]]
+            if {$slack < $hold} {
+                set hold $slack
+                set hold_mode $mode
+            }
+        }
+        lappend holds $corner $hold $hold_mode
+    }
+    set pin_holds {}
+    foreach corner $::corners {
+        set hold inf
+        foreach mode $::modes {
+            set hold [expr {min($hold, [worst [find_timing_paths -to [group_pins $group] -path_delay min \
+                -corner ${mode}_$corner -group_path_count 1 -endpoint_path_count 1]])}]
+        }
+        lappend pin_holds $corner $hold
+    }
+    list $ready $pins $holds $pin_holds
+}
+
+# the least hold of write_sides, with its mode and corner
+proc least_hold {holds} {
+    set least [list inf ""]
+    foreach {corner hold mode} $holds {
+        if {$hold < [lindex $least 0]} { set least [list $hold "$mode at $corner"] }
+    }
+    return $least
 }
