@@ -54,6 +54,160 @@ proc clock_group {inst} {
     error "scan: clock of [$inst getName] is deeper than 16 cells"
 }
 
+# The patch tracker makes group 1 the longest. Before the first stitching, flops of group 1
+# take group 2's clock until the chains are within balance_spread of the shortest. A flop
+# qualifies where group 2's tree reaches it, with balance_slack of setup slack in func on
+# both sides, on no path from or to a port, outside the excluded units and not in a
+# synchronizer. A clock gate moves with all its flops or not at all. The flops with the most
+# of group 2's flops around them go first, so the choice depends on the placement alone.
+proc balance_shift_groups {} {
+    lassign $::balance_groups from to
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+
+    # group totals and the count to move
+    set totals [dict create 0 0 1 0 2 0 3 0]
+    set targets {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set group [clock_group $inst]
+        dict incr totals $group
+        if {$group == $to} { lappend targets $inst }
+    }
+    set needed 0
+    while {[group_spread $totals $from $to $needed] > $::balance_spread} {
+        if {[incr needed] >= [dict get $totals $from]} { error "scan: group $from cannot give enough flops" }
+    }
+    puts [format "scan: groups hold %s flops, chains within %.1f%%, %d flops of group %d to move" \
+        [join [dict values $totals] /] [expr {100 * [group_spread $totals $from $to 0]}] $needed $from]
+    if {$needed == 0} return
+
+    # flops of the target group by bin of the reach
+    set reach [expr {$::balance_reach * $dbu}]
+    set bins {}
+    foreach inst $targets {
+        lassign [$inst getLocation] x y
+        dict lappend bins [list [expr {int($x / $reach)}] [expr {int($y / $reach)}]] [list $x $y]
+    }
+
+    # flops on a path from or to a port
+    set port_flops {}
+    foreach cell [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
+            [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+        if {[get_full_name $cell] ne ""} { dict set port_flops [[sta::sta_to_db_inst $cell] getName] 1 }
+    }
+
+    # loads of the source group's mux, through buffers: flops alone, and gates with their flops
+    set source_net [[[$block findInst [lindex $::group_clock_muxes $from]] findITerm Y] getNet]
+    set target_net [[[$block findInst [lindex $::group_clock_muxes $to]] findITerm Y] getNet]
+    set items {}
+    set nets [list $source_net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|HB)} $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[string match SDFH* $master]} {
+                lappend items [list $inst $inst]
+            } elseif {[string match ICG* $master]} {
+                set members [lmap load [[[$inst findITerm GCLK] getNet] getITerms] {
+                    if {[$load isOutputSignal]} continue
+                    $load getInst
+                }]
+                lappend items [list $inst {*}$members]
+            }
+        }
+    }
+
+    # nearest to the target group's flops first, then the most slack
+    estimate_parasitics -placement
+    set ranked {}
+    foreach item $items {
+        set members [lrange $item 1 end]
+        if {![llength $members]} continue
+        set near inf
+        set slack inf
+        foreach flop $members {
+            set found [movable_flop $flop $port_flops $bins $reach]
+            if {![llength $found]} break
+            set near [expr {min($near, [lindex $found 0])}]
+            set slack [expr {min($slack, [lindex $found 1])}]
+        }
+        if {[llength $found]} { lappend ranked [list [[lindex $item 0] getName] $near $slack $item] }
+    }
+    set ranked [lsort -integer -decreasing -index 1 [lsort -real -decreasing -index 2 [lsort -index 0 $ranked]]]
+
+    set moved 0
+    foreach entry $ranked {
+        if {$moved >= $needed} break
+        lassign $entry name near slack item
+        set pin [[lindex $item 0] findITerm CLK]
+        $pin disconnect
+        $pin connect $target_net
+        set count [expr {[llength $item] - 1}]
+        incr moved $count
+        set name [string map {\\ {}} $name]
+        if {[llength $item] == 2 && [lindex $item 0] eq [lindex $item 1]} {
+            puts [format "scan: %s moves to group %d (%d flops of group %d within reach, %.0f ps of slack)" \
+                $name $to $near $to $slack]
+        } else {
+            puts [format "scan: clock gate %s moves to group %d with %d flops (%d within reach, %.0f ps of slack)" \
+                $name $to $count $near $slack]
+        }
+    }
+    if {$moved < $needed} {
+        error "scan: only $moved of $needed flops of group $from qualify for group $to"
+    }
+    dict incr totals $from [expr {-$moved}]
+    dict incr totals $to $moved
+    puts [format "scan: groups hold %s flops after %d moved, chains within %.1f%%" \
+        [join [dict values $totals] /] $moved [expr {100 * [group_spread $totals $from $to 0]}]]
+}
+
+# (longest - shortest) / shortest of the chains once count flops have moved
+proc group_spread {totals from to count} {
+    dict incr totals $from [expr {-$count}]
+    dict incr totals $to $count
+    set lengths [dict values $totals]
+    set longest [expr {int(ceil(double([tcl::mathfunc::max {*}$lengths]) / $::chains_per_group))}]
+    set shortest [expr {[tcl::mathfunc::min {*}$lengths] / $::chains_per_group}]
+    expr {double($longest - $shortest) / $shortest}
+}
+
+# {near slack} of a flop that may move, or nothing: the flops of the target group within
+# reach of it, and the worse setup slack of its input and output in ps.
+proc movable_flop {flop port_flops bins reach} {
+    set name [$flop getName]
+    if {![string match SDFH* [[$flop getMaster] getName]]} return
+    if {[dict exists $port_flops $name] || [regexp $::synchronizer_stage_pattern $name]} return
+    foreach pattern $::balance_excluded {
+        if {[regexp $pattern $name]} return
+    }
+
+    lassign [$flop getLocation] x y
+    set column [expr {int($x / $reach)}]
+    set row [expr {int($y / $reach)}]
+    set near 0
+    foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+            set key [list [expr {$column + $dx}] [expr {$row + $dy}]]
+            if {![dict exists $bins $key]} continue
+            foreach point [dict get $bins $key] {
+                lassign $point other_x other_y
+                if {hypot($other_x - $x, $other_y - $y) <= $reach} { incr near }
+            }
+        }
+    }
+    if {$near < $::balance_neighbours} return
+
+    set slack [expr {min([get_property [get_pins $name/D] slack_max], [get_property [get_pins $name/QN] slack_max])}]
+    if {$slack < $::balance_slack} return
+    list $near $slack
+}
+
 # Flops of each group are ordered along a serpentine over bands of the stripe and cut into
 # equal chains. Once the clock tree stands, the flops of one clock net follow each other, so
 # that most links share their clock path and need no hold buffers. A synchronizer's first
