@@ -49,9 +49,9 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sum
 	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 	test -s $@
 
-# Equivalence of the placed, scan-stitched netlist against the RTL, with scan and test mode
-# held off and scan_out left out of both sides. The checker refuses links and inputs in its
-# own folder, so it runs in the real build folder with its inputs one level below.
+# Equivalence of the placed, scan-stitched netlist against the RTL, with scan held off and
+# scan_out left out of both sides. The checker refuses links and inputs in its own folder,
+# so it runs in the real build folder with its inputs one level below.
 EQUIV_DIR = $(realpath $(BUILD))/equivalence
 EQUIV_LIBS = $(subst $(eval) ,$(comma) ,$(foreach lib,$(SS_LIBS),'$(lib)'))
 comma := ,
