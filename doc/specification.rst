@@ -459,70 +459,43 @@ The RTL gives each instance the clock of its group through its ``clk`` port. The
 has one ``xfb_clock_mux`` per group (``u_clock_mux_group<g>``), which selects
 ``scan_clk<g>`` over ``core_clk`` when ``test_mode`` is set, and one more
 (``u_clock_mux_fabric``), which selects ``scan_clk0`` over ``fabric_clk`` for the
-fabric flops. Each macro takes the clock of its group. The flop counts in the table are
-those of the current layout, after a few flops of group 1 have moved to group 2 as
-described below.
+fabric flops. Each macro takes the clock of its group.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 40 34 10 8
+   :widths: 10 45 35 10
 
    * - group
      - stream logic and lanes
      - shared units
-     - scan flops
      - chains
    * - 0
      - stream 0 splitter, PPB, stream state and write combiner, with the combining
        lanes and input-register lanes 0 to 7
      - AHB front end (fabric mux), memory BIST controller, commit unit
-     - 4,014
      - 0 to 3
    * - 1
      - the same for stream 1, with lanes 8 to 15
      - patch tracker with its two banks
-     - 4,144
      - 4 to 7
    * - 2
      - the same for stream 2, with lanes 16 to 23
-     - write arbiter, and the flops moved from group 1
-     - 4,052
+     - write arbiter
      - 8 to 11
    * - 3
      - the same for stream 3, with lanes 24 to 31
      - vertex input control, register file
-     - 4,006
      - 12 to 15
 
-The stream logic and lanes give every group nearly the same count, so the shared units
-decide the spread of the group totals. The patch tracker, the largest of them, is in
-group 1, which therefore takes no other. Group 3 takes the register file besides the
-vertex input control, and group 0 the commit unit besides the AHB front end and the
-BIST controller. A shared unit has no region constraint and is placed by its
-connections, so its group's clock tree reaches it outside the group's stripe.
-
-Even so, the RTL leaves group 1 with 4,205 scan flops against 3,991 to 4,014 in the
-others, 5.5% apart in chain length. Right before the first stitching, the flow therefore
-hangs flops of group 1 on the output of ``u_clock_mux_group2`` instead, until the 16
-chains are within 3.5% of the shortest. A flop qualifies if it hangs on group 1's mux
-output directly or through buffers and, on the first global placement:
-
-- at least 10 flops of group 2 lie within 10 um of it, so that group 2's tree already
-  reaches it,
-- its setup slack in ``func`` at SS, both into it and out of it, is at least 150 ps,
-  which leaves room for the skew between the two trees and for hold repair on the new
-  paths between groups,
-- it has no timed path from or to a port, is no synchronizer stage, and is outside the
-  write path with its arbiter and the vertex input control.
-
-A flop behind a clock gate moves only with its gate, and only if every flop of the gate
-qualifies. The flops with the most flops of group 2 around them move first, then those
-with the most slack. Only clock connections change, so the synthesized netlist and the
-global placement stay as they are, and in test mode the moved flops shift and capture on
-``scan_clk2``. In the current layout 61 flops move: 50 of stream 1's stream state
-(``start_address``, ``counter[2]``, ``remaining``, ``room``, ``counter_clear`` and
-``counter_full``) and 11 of the patch tracker's ``held_sequence``. The scan chain check
-(``make scan-chains``) holds the chain lengths of each stitched netlist to 5%.
+The shared units are assigned so that the group totals, and so the 16 chain lengths,
+stay within 5% of each other. The stream logic and lanes give every group nearly the
+same count, so the shared units decide the spread. The patch tracker, the largest of
+them, is in group 1, which therefore takes no other. Group 3 takes the register file
+besides the vertex input control, and group 0 the commit unit besides the AHB front
+end and the BIST controller. The scan chain check (``make scan-chains``) holds the
+chain lengths of each stitched netlist to 5%. A shared unit has no region constraint
+and is placed by its connections, so its group's clock tree reaches it outside the
+group's stripe.
 
 Chains 4g to 4g+3 belong to group g. They are stitched by location after the first
 global placement and never leave their group, so no scan path crosses a group

@@ -7,7 +7,6 @@ global_placement -timing_driven -routability_driven -density $place_density \
     -pad_left 1 -pad_right 1 -keep_resize_below_overflow $place_keep_repair
 
 # chains by location, inside their shift groups
-balance_shift_groups
 set chains [stitch_scan_chains $scan_band_height 0]
 write_scan_definitions $chains $build/2_place.scan
 foreach entry $chains {

@@ -18,17 +18,6 @@ set group_clock_sources {
     {^u_clock_mux_group3\.} 3 {^u_clock_mux_fabric\.} 0
 }
 set synchronizer_stage_pattern {sync[^.]*\.stage}
-# Group 1 gives flops to group 2 at the first stitching until the chains are within this
-# spread. The slack bar (ps, func, clocks still ideal) covers the skew between two trees
-# that are built apart, and hold repair on the new paths between the groups, which capture
-# times with 28 ps of hold uncertainty.
-set balance_groups {1 2}
-set balance_spread 0.035
-set balance_slack 150
-# group 2's tree reaches a flop that has this many of its flops within this distance (um)
-set balance_neighbours 10
-set balance_reach 10.0
-set balance_excluded {^u_write_path\. ^u_vertex_input\. arbiter}
 
 # placement
 set clock_ports {core_clk fabric_clk scan_clk0 scan_clk1 scan_clk2 scan_clk3}
