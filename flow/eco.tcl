@@ -11,6 +11,123 @@ set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 report_stage 5_eco_before
 
+# In capture the four group trees are aligned again on the extracted wires, on the scan
+# clocks' way to the group muxes, because the estimates of the clock tree stage left the
+# groups up to 40 ps apart there after routing, and a port counts from the mean arrival of
+# its own group in capture. Buffers in front of a mux's scan input are added, resized or
+# taken out, one at a time, while that brings the groups' mean arrivals at SS, sampled on
+# every sixteenth flop, nearer the latest group's. The tree builder balances the groups in
+# func itself.
+source flow/scan.tcl
+set samples [dict create]
+set count 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[incr count] % 16} continue
+    dict lappend samples [clock_group $inst] [get_pins "[get_name [get_cells [string map {\\ {}} [$inst getName]]]]/CLK"]
+}
+
+proc group_mean {group scene} {
+    set total 0.0
+    foreach pin [dict get $::samples $group] {
+        with_output_to_variable text { report_arrival -scene $scene -digits 2 $pin }
+        if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} { error "clock: no arrival at [get_full_name $pin]" }
+        set total [expr {$total + $late}]
+    }
+    expr {$total / [llength [dict get $::samples $group]]}
+}
+
+# the groups' summed distance below the latest one
+proc spread {means} {
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set sum 0.0
+    foreach mean [dict values $means] { set sum [expr {$sum + $latest - $mean}] }
+    return $sum
+}
+
+# buffers that stand between a mux input pin and the rest of its way, nearest the mux first
+proc mux_pads {group pin pattern} {
+    set pads {}
+    set iterm [[[ord::get_db_block] findInst "u_clock_mux_group$group.u_mux"] findITerm $pin]
+    while {1} {
+        set driver [[[$iterm getNet] getFirstOutput] getInst]
+        if {![string match $pattern [$driver getName]]} break
+        lappend pads [$driver getName]
+        set iterm [$driver findITerm A]
+    }
+    return $pads
+}
+
+unset_dont_touch [get_cells $clock_muxes]
+foreach {mode pin pattern} {capture B1 {scan_clk*_pad*}} {
+    set scene ${mode}_slow
+    set means [dict create]
+    foreach group {0 1 2 3} { dict set means $group [group_mean $group $scene] }
+    puts [format "clock: %s group means %s, spread %.1f ps" $mode $means [spread $means]]
+    for {set step 0} {$step < 8} {incr step} {
+        set best [list [spread $means] ""]
+        foreach group {0 1 2 3} {
+            set mux "u_clock_mux_group$group.u_mux"
+            set net [[[[ord::get_db_block] findInst $mux] findITerm $pin] getNet]
+            set loads [lmap iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                get_pins "[get_name [get_cells [string map {\\ {}} [[$iterm getInst] getName]]]]/[[$iterm getMTerm] getName]"
+            }]
+            set pad [get_name [insert_buffer -buffer_cell [lindex $clock_pad_cells 0] -load_pins $loads \
+                -buffer_name align_${mode}$group -net_name align_${mode}$group]]
+            foreach cell $clock_pad_cells {
+                replace_cell $pad $cell
+                set trial [dict replace $means $group [group_mean $group $scene]]
+                if {[spread $trial] < [lindex $best 0] - 1.0} { set best [list [spread $trial] [list add $group $cell]] }
+            }
+            unbuffer $pad
+            set pads [mux_pads $group $pin $pattern]
+            if {[llength $pads]} {
+                set pad [lindex $pads 0]
+                set inst [[ord::get_db_block] findInst $pad]
+                set kept [[$inst getMaster] getName]
+                foreach cell $clock_pad_cells {
+                    replace_cell $pad $cell
+                    set trial [dict replace $means $group [group_mean $group $scene]]
+                    if {[spread $trial] < [lindex $best 0] - 1.0} { set best [list [spread $trial] [list size $group $cell]] }
+                }
+                replace_cell $pad $kept
+                set input [[$inst findITerm A] getNet]
+                lassign [$inst getLocation] pad_x pad_y
+                set pad_loads [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {
+                    if {[$iterm isOutputSignal]} continue
+                    get_pins "[get_name [get_cells [string map {\\ {}} [[$iterm getInst] getName]]]]/[[$iterm getMTerm] getName]"
+                }]
+                unbuffer $pad
+                set trial [dict replace $means $group [group_mean $group $scene]]
+                if {[spread $trial] < [lindex $best 0] - 1.0} { set best [list [spread $trial] [list remove $group]] }
+                insert_buffer -buffer_cell $kept -load_pins $pad_loads \
+                    -location [list [expr {$pad_x / double($dbu)}] [expr {$pad_y / double($dbu)}]] \
+                    -buffer_name [regsub {[0-9]+$} $pad {}] -net_name [regsub {[0-9]+$} $pad {}]_net
+            }
+        }
+        set change [lindex $best 1]
+        if {$change eq ""} break
+        lassign $change action group cell
+        set mux "u_clock_mux_group$group.u_mux"
+        switch $action {
+            add {
+                set net [[[[ord::get_db_block] findInst $mux] findITerm $pin] getNet]
+                set loads [lmap iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} continue
+                    get_pins "[get_name [get_cells [string map {\\ {}} [[$iterm getInst] getName]]]]/[[$iterm getMTerm] getName]"
+                }]
+                insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name align_${mode}$group -net_name align_${mode}$group
+            }
+            size { replace_cell [lindex [mux_pads $group $pin $pattern] 0] $cell }
+            remove { unbuffer [lindex [mux_pads $group $pin $pattern] 0] }
+        }
+        dict set means $group [group_mean $group $scene]
+        puts [format "clock: %s %s, group means %s, spread %.1f ps" $mode $change $means [spread $means]]
+    }
+}
+set_dont_touch [get_cells $clock_muxes]
+
 # The W register delays of the clock tree stage rest on estimates, so each group's buffers in
 # front of its gate are set again on the extracted wires: one buffer more, one less or one
 # of another size, while that raises the lesser of the pin side and the ready side that will
@@ -161,7 +278,8 @@ for {set group 0} {$group < 4} {incr group} {
 # The lane groups' loaded and held flops register load and its complement straight from the
 # ready ports' first gates, whose nets are kept, so in capture their hold is short by the
 # skew allowed between the scan clocks. Each that falls under the margin takes the buffer in
-# front of D that brings its hold to the margin at the least cost of setup.
+# front of D that leaves the most of hold over the margin and setup over its margin, the
+# lesser of the two, if that is more than without one.
 set select_pad_cells {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 proc flop_slacks {pin} {
     set setup [worst [find_timing_paths -to $pin -path_delay max -corner func_slow -group_path_count 1]]
@@ -179,18 +297,24 @@ foreach pin [get_pins {u_write_path.g_group*.loaded*/D u_write_path.g_group*.hel
     if {$hold >= $eco_hold_margin} continue
     set buffer [get_name [insert_buffer -buffer_cell [lindex $select_pad_cells 0] -load_pins $pin \
         -buffer_name select_hold -net_name select_hold]]
-    set best [list -inf ""]
+    set best [list [expr {min($hold - $eco_hold_margin, $setup - $setup_margin)}] "" $setup $hold]
     foreach cell $select_pad_cells {
         replace_cell $buffer $cell
         lassign [flop_slacks $pin] new_setup new_hold
         set value [expr {min($new_hold - $eco_hold_margin, $new_setup - $setup_margin)}]
         if {$value > [lindex $best 0]} { set best [list $value $cell $new_setup $new_hold] }
     }
+    if {[lindex $best 1] eq ""} {
+        unbuffer $buffer
+        puts [format "hold: %s stays at %.1f ps, setup %.1f ps, no buffer fits" [get_full_name $pin] $hold $setup]
+        continue
+    }
     replace_cell $buffer [lindex $best 1]
     puts [format "hold: %s from %.1f to %.1f ps with %s, setup %.1f to %.1f ps" [get_full_name $pin] $hold \
         [lindex $best 3] [lindex $best 1] $setup [lindex $best 2]]
 }
 
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_hold $eco_hold_margin
 detailed_placement
 
