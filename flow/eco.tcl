@@ -278,8 +278,8 @@ for {set group 0} {$group < 4} {incr group} {
 # The lane groups' loaded and held flops register load and its complement straight from the
 # ready ports' first gates, whose nets are kept, so in capture their hold is short by the
 # skew allowed between the scan clocks. Each that falls under the margin takes the buffer in
-# front of D that leaves the most of hold over the margin and setup over its margin, the
-# lesser of the two, if that is more than without one.
+# front of D that keeps the most setup among those that bring its hold to the margin, or
+# else the one that brings hold nearest; setup repair below then takes back what it can.
 set select_pad_cells {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 proc flop_slacks {pin} {
     set setup [worst [find_timing_paths -to $pin -path_delay max -corner func_slow -group_path_count 1]]
@@ -297,17 +297,12 @@ foreach pin [get_pins {u_write_path.g_group*.loaded*/D u_write_path.g_group*.hel
     if {$hold >= $eco_hold_margin} continue
     set buffer [get_name [insert_buffer -buffer_cell [lindex $select_pad_cells 0] -load_pins $pin \
         -buffer_name select_hold -net_name select_hold]]
-    set best [list [expr {min($hold - $eco_hold_margin, $setup - $setup_margin)}] "" $setup $hold]
+    set best {}
     foreach cell $select_pad_cells {
         replace_cell $buffer $cell
         lassign [flop_slacks $pin] new_setup new_hold
-        set value [expr {min($new_hold - $eco_hold_margin, $new_setup - $setup_margin)}]
-        if {$value > [lindex $best 0]} { set best [list $value $cell $new_setup $new_hold] }
-    }
-    if {[lindex $best 1] eq ""} {
-        unbuffer $buffer
-        puts [format "hold: %s stays at %.1f ps, setup %.1f ps, no buffer fits" [get_full_name $pin] $hold $setup]
-        continue
+        set key [expr {$new_hold >= $eco_hold_margin ? $new_setup : $new_hold - 1000.0}]
+        if {![llength $best] || $key > [lindex $best 0]} { set best [list $key $cell $new_setup $new_hold] }
     }
     replace_cell $buffer [lindex $best 1]
     puts [format "hold: %s from %.1f to %.1f ps with %s, setup %.1f to %.1f ps" [get_full_name $pin] $hold \
