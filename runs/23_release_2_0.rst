@@ -101,4 +101,4 @@ Five mutants survive the draw (28 of 30 and 17 of 20 caught, one of the control 
 proved equivalent). Two are caught by ``make check-mutants``, three cannot change the
 ports (README, Open). Not run in this release: the protocol models (``make model``).
 
-.. image:: images/final.png
+.. image:: images/run23_final.png
