@@ -227,6 +227,11 @@ repair and the new wiring. On run 20's inputs (release 2.0's ``3_cts`` database 
 four W register pads taken out) the clock tree stage derives 21.1 ps for group 0 (limited
 by the balance) and none for groups 1, 2 and 3 (limited by hold for 1 and 3, and for 2 by
 no buffer narrowing the gap), against the constants 27, 24, 35 and 15 ps that run 20 used.
+On run 20's routed database the ECO stage keeps one pad in groups 0, 1 and 2, resized to
+``BUFx4`` and ``BUFx2`` in the first two, with gates ``ICGx5`` RVT, ``ICGx2`` RVT and
+``ICGx1`` RVT, and takes group 3's pad out (gate ``ICGx4`` LVT). Group 3's ready side then
+reads -4.2 ps in its own figures, because with the pad its bytes' capture hold at FF read
+-1.9 ps: run 20's layout leaves that group no window that meets both.
 
 Port paths before and after
 ---------------------------
