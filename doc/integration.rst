@@ -12,7 +12,7 @@ in *Bunbury-XFB specification*.
 Views
 =====
 
-``make handoff`` builds every view from the release 2.0 database into
+``make handoff`` builds every view from the release database into
 ``build/handoff/``, after ``make signoff`` (or ``make final`` and ``make own-checks``).
 Figures in these notes come from run 23, the sign-off run of release 2.0, unless another
 run is named.
@@ -58,6 +58,37 @@ run is named.
        turn under memory BIST, at 1.25 times
    * - ``MANIFEST``
      - every file with its size
+
+Release 2.1
+-----------
+
+Release 2.1 is a new layout of release 2.0's RTL at the same 833 ps core clock. The
+function, the ports, the register map, the outline, every pin with its layer and
+rectangle, the pin order, the power grid and the LEF are release 2.0's, so a copy takes
+release 2.0's place in the floorplan without change. The placement, the clock trees and
+the wiring are new, so the GDS, the netlist, the chain table, the SPEF, the Liberty views
+and the resolved constraints replace release 2.0's.
+
+The AXI and vertex link port registers are now placed by design under the control group
+of pins, and the W register's clock delays are set on the routed database (*Bunbury-XFB
+specification*, sections Port registers and Clock structure). Three things reach the
+chip:
+
+- The insertion delays of every clock moved. At SS the sign-off timing of run 33
+  reads 332.0 ps for ``core_clk`` and 323.0 ps for ``fabric_clk``, against release
+  2.0's 319.0 and 295.5 ps (`Clocks`_). The chip balances its ``core_clk`` and
+  ``fabric_clk`` branches and its scan clocks to the new figures.
+- The port timing moved with the registers, within the unchanged port budgets, so the
+  chip must time its partners against the new Liberty views and SPEF.
+- The scan clock pads in front of the block's clock muxes are set again on the
+  extracted wires of the routed database. The groups' mean arrivals in ``capture`` then
+  lie 13.7 ps below the latest group's in sum, where the clock tree stage's pads alone
+  left 41.9 ps (run 33). The 20 ps allowed between the scan clock ports stands.
+
+The layout of release 2.1 meets the hold target in ``capture`` that release 2.0 missed
+(+9.2 ps at FF in run 33). The chain lengths still differ by 5.5% of the shortest
+against 5%, and that target stays open (*Bunbury-XFB specification*, section
+Implementation targets). The tables below give release 2.0's figures.
 
 Release 2.0
 -----------

@@ -241,9 +241,10 @@ collect until the entry's turn comes.
 
 The entry data is sliced by byte lane. Byte lane n of every stream's entries, the W
 select for that lane (16 x ``WRITE_COMBINE_ENTRIES`` ways, 32 at the planned size)
-and byte n of the W register form one ``xfb_combine_lane`` under the lane's pins, so
-the W data never crosses the die. The per-stream entry control
-(``xfb_write_combiner``) holds the line addresses and beat counts.
+and byte n of the W register form one ``xfb_combine_lane``. The entries and the select
+are placed under the lane's pins, and the W register byte beside the control group of
+pins with the other bytes of its lane group (`Port registers`_). The per-stream entry
+control (``xfb_write_combiner``) holds the line addresses and beat counts.
 
 The lanes are grouped by eight, lanes 8g to 8g+7 in group g, as their pins are. Each
 group registers the W select decoded one-hot (entry and beat) for both outcomes of the
@@ -253,7 +254,10 @@ inputs, and none drives lanes of another group. The lane's W register byte is an
 of its 32 slots under that select. The W register bytes of a group are clocked through
 one clock gate, which opens on the arbiter's registered ``select_valid``, since every
 load needs it, and ``load`` chooses at each byte. A byte therefore changes only on a
-load. Each group's gated clock is delayed in front of its gate (`Clock structure`_).
+load. The bytes stand near the arbiter, so the ready inputs reach them over a short
+wire and the long wire lies between the bytes and their ``axi_wdata`` pins. Each group's
+gated clock is delayed in front of its gate by buffers and a gate size that the flow
+sets on the routed database (`Clock structure`_).
 
 Write arbiter
 -------------
@@ -586,11 +590,63 @@ through assembly to the PPB, and back up to the write combiners.
 
 The band along the north edge is 157 - 97.92 - 2.16 = 56.9 um tall after the halo
 above the PPBs. It holds the byte-lane sliced input register, the write-combining
-entries and the W select under their pins. The two descriptor banks are fixed in the
-middle of the band, below the control group of pins. The other shared units have no
+entries and the W select under their pins. Its top rows in the middle hold the port
+registers in placer regions (`Port registers`_). The two descriptor banks are fixed in
+the middle of the band, below the control group of pins. The other shared units have no
 region constraint and are placed by their connections, which pull the patch tracker
 towards its banks and the AHB front end and register file towards their pins in the
 north-west corner.
+
+Port registers
+~~~~~~~~~~~~~~
+
+The registers at the AXI and vertex link ports, and the first gates of the ready
+inputs, are placed in placer regions (groups) in the top rows of the band, so
+their distance to the pins is set by the floorplan and not left to the global placer.
+The control region lies under the 91 pins of the control group. It holds the write
+arbiter's select, grant, round-robin, AW, W channel, B response and outstanding-count
+registers, each lane group's registered W select (``entry_choice``, ``beat_choice``)
+with its copies of ``load`` and its complement (``loaded``, ``held``), the ready inputs'
+first gates (the copies of ``w_open``, ``aw_open``, ``load`` and ``hold``, and the
+inverters of ``load``) and the vertex input's control registers. The 64 W register
+flops of each lane group take a region of their own beside it, on the side of their
+lanes: groups 0 and 3 next to the control region and groups 1 and 2 beyond them.
+
+A region's width is set by pins, 0.384 um a pin: the control region spans its 91 pins
+and each W register region half of that. A region's height is as many of the top rows as its
+cells fill at a density of 0.4, and at least four. The regions are inclusive, so other
+cells are still placed among the members. In run 33 the flow made these regions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 18 32
+
+   * - region
+     - cells
+     - width (um)
+     - rows
+   * - control group
+     - 277
+     - 34.944
+     - 22 (5.94 um)
+   * - W register, one for each lane group
+     - 64 each
+     - 17.472
+     - 13 (3.51 um)
+
+The W register bytes were first placed under their own pins (*run record 24*, runs 24
+and 25). The ready side then carried the whole wire to a far lane, up to 130 um from
+the arbiter, and needed a later W register clock, which cost the same bytes their hold
+in capture, by up to 24 ps. Beside the control group the long wires lie on the pin
+side, whose budget is larger.
+
+The ready fan-out to the W register is built by rule after global placement. Each lane
+group's copy of ``load``, and each inverter of it, drives one ``BUFx4`` per byte lane,
+placed among that lane's loads, and one ``BUFx12f`` trunk buffer in the middle of the
+lane buffers, so the near and the far lanes of a group are reached alike. These nets
+are kept from the general repair. Each ready input (``axi_awready``, ``axi_wready`` and
+``vin_valid``) drives its first gates through an input buffer of set size
+(``BUFx6f``).
 
 Macros
 ------
@@ -681,15 +737,17 @@ per group. The tree builder balances the four trees for functional timing, partl
 buffers in front of the muxes of groups 0 and 1, which the scan clocks do not pass. The
 scan clock ports sit beside their muxes, so since release 1.2 each scan clock is padded
 in front of its mux until its group's mean arrival in capture meets the latest group's,
-which moves the scan clocks alone. Within each group the skew in shift must stay within
-80 ps, including the fabric tree against group 0's core tree. Release 2.0 reads at most
-49.1 ps at SS and 31.7 ps at FF (group 2, run 23).
+which moves the scan clocks alone. Release 2.1 aligns them once more on the routed
+database (below). Within each group the skew in shift must stay within 80 ps, including
+the fabric tree against group 0's core tree. Release 2.0 reads at most 49.1 ps at SS and
+31.7 ps at FF (group 2, run 23).
 
 The port budgets count from the mean arrival at the registers, and the chip balances
 its partners to the insertion delays in the integration notes. Release 1.2 padded each
 functional clock at its root to release 1.1's insertion delays. The insertion delays of
-release 2.0 are new, so the roots are no longer padded, and the integration notes give
-the new figures.
+release 2.0 are new, so the roots are no longer padded, and those of release 2.1 moved
+again with the new placement of the port registers. The integration notes give the
+figures of each release.
 
 Each SRAM macro is clocked through its own clock gate (``ICGx4``), which stands beside
 the macro's clock pin. The gate is enabled by the macro's chip enable after the BIST
@@ -712,44 +770,75 @@ clocked at 242.5 to 290.1 ps against 317.6 ps, 27.5 to 75.1 ps ahead, with gate 
 of 64.4 to 70.9 ps.
 
 The W register bytes of each lane group are clocked through the group's own gate
-(`Drain and write combining`_). They are timed from ``axi_wready`` on one side and to
-the ``axi_wdata`` pins on the other, both against the mean arrival of the core clock's
-registers, and with an undelayed gated clock the ready side fell short while the pin
-side had slack to spare. Each group's gated clock is therefore delayed in front of its
-gate by half the difference of the two sides on the extracted timing of run 18, a
-setting of the clock tree stage (``write_group_delays``). The flow inserts buffers in
-front of the gate and keeps the cell that comes nearest to the target, so the delay
-reached is the nearest that whole buffers give, in the flow's estimate after placement.
+(`Drain and write combining`_). They are timed from ``axi_awready`` and ``axi_wready``
+on one side (the ready side) and to their ``axi_wdata`` pins on the other (the pin
+side), both against the mean arrival of the core clock's registers. A delay in front of
+the gate moves slack from the pin side to the ready side. It also takes hold from the
+bytes in ``capture``, where the ready inputs count from the arbiter's group and the
+other groups carry the 20 ps allowed between the scan clock ports.
+
+The delays are derived by the flow in two steps, and no delay is given as a constant.
+At a stage after the clock tree (``3_skew``) each group's gate takes whole buffers in
+front of it, one at a time, while a buffer brings the two sides nearer and keeps the
+bytes' hold at 10 ps or more in every mode, on the flow's estimates. Those estimates
+read the ready inputs' paths in ``capture`` up to 30 ps away from the extraction, so a
+scripted ECO stage on the routed database (``5_eco``) sets the delays again on the
+extracted wires. It first takes out the hold buffers that earlier repairs put on the W
+port paths. Then, one step at a time, it adds, resizes or removes a buffer, or changes
+the gate's size (``ICGx1`` to ``ICGx5``, LVT or RVT), while that raises the lesser of the
+pin side and of the ready side that is left after hold repair, with the bytes' hold held
+at the 10 ps margin. The gate's size is the finer step. The layout of release 2.1
+sets these delays (run 33):
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 21 21 21 21
+   :widths: 12 20 24 14 14 16
 
-   * - W register group
-     - ready side, run 18 (ps)
-     - pin side, run 18 (ps)
-     - delay set at SS (ps)
-     - delay reached, run 20 (ps)
+   * - group
+     - tree stage, delay (limit)
+     - ECO, buffers and gate
+     - ready side (ps)
+     - pin side (ps)
+     - bytes' hold at FF (ps)
    * - 0
-     - -8.0
-     - +46.2
-     - 27
-     - 26.7
+     - 22.8 ps (hold)
+     - 1, ``ICGx5_ASAP7_75t_R``
+     - +22.0
+     - +34.1
+     - +10.6, ``capture``
    * - 1
-     - +0.8
-     - +50.1
-     - 24
-     - 24.4
+     - 25.1 ps (hold)
+     - none, ``ICGx1_ASAP7_75t_R``
+     - +18.1
+     - +51.8
+     - +13.9, ``capture``
    * - 2
-     - +3.7
-     - +74.6
-     - 35
-     - 30.7
+     - 26.7 ps (hold)
+     - 2, ``ICGx1_ASAP7_75t_L``
+     - +41.1
+     - +46.5
+     - +10.9, ``func``
    * - 3
-     - -3.0
-     - +26.6
-     - 15
-     - 21.1
+     - none (hold)
+     - none, ``ICGx1_ASAP7_75t_R``
+     - +10.7
+     - +33.6
+     - +15.0, ``capture``
+
+The sides and the hold are the ECO's own figures on the extracted wires, before its
+setup and hold repair and the new wiring. The sign-off figures of the same paths are in
+*run record 24*, section Port paths before and after.
+
+The same ECO stage aligns the four groups in ``capture`` again before it sets the W
+register delays. The clock tree stage pads the scan clocks on its estimates, and after
+routing the groups' mean arrivals came up to 42 ps apart, while a port counts from the
+mean arrival of its own group. The ECO adds, resizes or removes one buffer at a time in
+front of a group mux's scan input, while that brings the groups' mean arrivals at SS,
+sampled on every sixteenth flop, nearer the latest group's. In run 33 it resizes
+group 1's pad to ``BUFx5`` and takes the sum of the groups' distances below the latest
+from 41.9 to 13.7 ps. The tree builder alone balances the groups in ``func``, because the
+same alignment there only moved the port reference later and cost the W register's
+ready side up to 17 ps.
 
 Implementation targets
 ----------------------
@@ -817,6 +906,10 @@ endpoints, all from ``axi_awready``: four W register bytes (worst +3.3 ps, lane 
 lane group 3's registered copy of ``load`` (+3.4 ps). The chains are longer in group 1,
 which holds the whole patch tracker. The drop of every load at 1.25 times is listed in
 *Bunbury-XFB integration notes*, section Power.
+
+The layout of release 2.1 closes the hold target in ``capture``. Its sign-off slack
+check reads +10.7 ps of setup at SS, +9.2 ps of hold at FF in ``capture`` and +7.5 ps in
+``func`` and ``bist`` (run 33). The chains are unchanged.
 
 Power grid
 ==========
@@ -1175,6 +1268,11 @@ data inputs' delay cells alone are 256. Its other cells are 34 tie cells, 16 sca
 gates, two scan clock pads and the four pads in front of the W register's clock gates.
 The synthesized count of run 23 equals the sign-off's count of logic cells.
 
+The layout of release 2.1 places about 50,300 standard cells (run 33). Most of the rise
+is the hold repair of the ECO stage on the routed database, which adds about 900
+buffers, and the rest the ready fan-out to the W register, built by rule (`Port
+registers`_).
+
 RTL freeze
 ----------
 
@@ -1466,6 +1564,43 @@ release 1.2's 25.75 mW and 25.75 pJ at 1.0 GHz. Outside the SRAMs it draws 17.31
 4.85 mW, the registers 7.67 mW and the combinational logic 4.79 mW. The SRAMs count
 15.65 mW, their views and ``macro_mw`` at the grade's rule. Leakage is 1.34 mW of the
 total. Power is reported for the grade and is held to no target.
+
+Change after release 2.0: port registers by design (release 2.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 is a new layout of release 2.0's RTL at the same clocks. The function, the
+ports, the register map, the outline, the pins, the power grid and the shift groups are
+release 2.0's. Release 2.0 left the port registers to the global placer and delayed the
+W register's clocks by constants taken from an earlier run, so a change elsewhere moved
+the port paths by 20 to 30 ps, and hold in ``capture`` at FF missed its target at
++3.3 ps. Release 2.1 sets these paths by rule:
+
+- The port registers and the ready inputs' first gates stand in placer regions in the
+  band under the north pins, and each lane group's W register bytes beside the control
+  group, with the ready fan-out to them built after global placement (`Port
+  registers`_).
+- A stage after the clock tree derives the W register delays on the flow's estimates,
+  and a scripted ECO stage on the routed database sets them again on the extracted
+  wires (`Clock structure`_).
+- The same ECO stage first aligns the four groups in ``capture`` again. After the W
+  register delays it gives each lane group's ``loaded`` or ``held`` flop a buffer in
+  front of D where its hold in ``capture`` falls short of the 10 ps margin, the one
+  among those that reach the margin that keeps the most setup. These flops take
+  ``load`` and its complement straight from the ready inputs' first gates, whose nets
+  the RTL keeps, so the general hold repair cannot pad them. The stage then repairs
+  setup and hold, with a hold margin of 10 ps, and lays the wiring anew.
+
+The ECO's hold repair adds about 900 buffers, most of them for endpoints in ``shift``
+and ``func`` at FF that the extraction reads between 0 and 10 ps, and the layout places
+about 50,300 standard cells (`Sizing`_). The sign-off's slack check reads +10.7 ps of setup at SS and
++9.2 ps of hold at FF in ``capture`` (run 33), so release 2.0's miss in ``capture`` is
+closed (`Implementation targets`_).
+
+The chain spread stays open at 5.5%. Moving 61 flops of shift group 1 to group 2's clock
+mux at stitching brought the chains within 3.5%, but group 1's tree was built anew, and
+the sign-off failed setup by 26.5 and 11.9 ps (runs 29 and 30), so the move was taken
+back. *Run record 24* gives the runs, the W register figures of each and the port paths
+of release 2.0 against release 2.1.
 
 Protocol model
 ==============

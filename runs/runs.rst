@@ -250,3 +250,103 @@ area without taps and fill.
      - 0 router, 0 deck
      - 9,208
      - `23_release_2_0.rst`
+   * - 24
+     - ``67d1243`` with flow work not yet committed
+     - W register bytes under their pins; sign-off ``slack`` alone, FAIL (hold in ``capture``)
+     - -0.9
+     - -0.9
+     - -24.0 (``capture``, SS)
+     - not read
+     - not read
+     - not read
+     - `24_port_registers.rst`
+   * - 25
+     - ``67d1243`` with flow work not yet committed
+     - as 24, tree stage delays judged at SS and FF; sign-off ``slack`` alone, FAIL (hold in ``capture``)
+     - not read
+     - not read
+     - -17.0 (``capture``, SS)
+     - not read
+     - not read
+     - not read
+     - `24_port_registers.rst`
+   * - 26
+     - ``67d1243`` with flow work not yet committed
+     - W register bytes beside the control group; sign-off ``slack`` alone, FAIL (hold in ``capture``)
+     - +18.4
+     - 0
+     - -5.6
+     - not read
+     - not read
+     - not read
+     - `24_port_registers.rst`
+   * - 27
+     - ``67d1243`` with flow work not yet committed
+     - ECO stage on the routed database; sign-off ``slack`` alone, PASS
+     - +9.0
+     - 0
+     - +2.7
+     - not read
+     - not read
+     - not read
+     - `24_port_registers.rst`
+   * - 28
+     - ``67d1243`` with flow work not yet committed
+     - ECO stage takes out old padding and sizes the W register gates; sign-off ``slack`` alone, PASS
+     - +10.3
+     - 0
+     - +1.7
+     - not read
+     - not read
+     - not read
+     - `24_port_registers.rst`
+   * - 29
+     - ``619b8fc``
+     - 61 flops of shift group 1 on group 2's clock at stitching; sign-off ``slack``, ``rtl``, ``structure``, ``crossings`` and ``clocks``, FAIL (``slack``)
+     - -26.5
+     - -75.7
+     - -11.1
+     - not read
+     - not read
+     - not read
+     - `24_port_registers.rst`
+   * - 30
+     - ``619b8fc``'s move on ``7992fd5``, another work tree
+     - the chain move on the flow of run 32; sign-off ``slack`` alone, FAIL
+     - -11.9
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - `24_port_registers.rst`
+   * - 31
+     - the parent state of ``7992fd5``
+     - capture trees aligned again, buffers in front of the ``loaded`` and ``held`` flops; sign-off ``slack`` alone, PASS
+     - +14.3
+     - 0
+     - +6.3
+     - not read
+     - not read
+     - not read
+     - `24_port_registers.rst`
+   * - 32
+     - ``7992fd5``
+     - as 31, a ``loaded`` or ``held`` flop left unbuffered when no buffer beats it; sign-off ``slack`` alone, PASS
+     - +15.6
+     - 0
+     - +5.0
+     - not read
+     - not read
+     - not read
+     - `24_port_registers.rst`
+   * - 33
+     - ``8d46010``
+     - as 32, the buffer that keeps the most setup at the hold margin; sign-off ``slack`` alone, PASS
+     - +10.7
+     - 0
+     - +7.5
+     - 1 in 1 gcell
+     - 0 router, deck not run
+     - not read
+     - `24_port_registers.rst`
