@@ -160,9 +160,41 @@ proc write_score {group} {
         if {$corner eq "fast"} { set missing [expr {2 * $missing}] }
         set cost [expr {max($cost, $missing)}]
     }
-    set value [expr {min($ready, $pins - $cost) - 100 * max(0.0, $short)}]
-    list $value $ready $pins $holds $pin_holds
+    set skew [write_port_skew $group]
+    set over [expr {max(0.0, abs($skew) - $::write_port_skew_most)}]
+    set value [expr {min($ready, $pins - $cost) - 100 * max(0.0, $short) - 100 * $over}]
+    list $value $ready $pins $holds $pin_holds $skew
 }
+
+# The W register bytes are port registers, and the sign-off bounds each port register's
+# clock arrival in func at SS to 5% of the period from their mean (41.65 ps); the delays
+# stay 4 ps inside that, against the mean of the sampled flops.
+set write_port_skew_most [expr {0.05 * 833.0 - 4.0}]
+proc late_clock {pin} {
+    with_output_to_variable text { report_arrival -scene func_slow -digits 2 $pin }
+    if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} { error "clock: no arrival at [get_full_name $pin]" }
+    return $late
+}
+# every sixteenth flop stands in for the port registers' mean
+set port_clock_pins [lmap pin [concat {*}[dict values $samples]] { get_full_name $pin }]
+proc write_port_skew {group} {
+    set bytes {}
+    foreach pin [group_bytes $group] { lappend bytes [get_full_name [get_pins -of_objects [get_cells -of_objects $pin] -filter "name == CLK"]] }
+    set total 0.0
+    set latest -inf
+    foreach pin $::port_clock_pins {
+        if {$pin in $bytes} {
+            set late [late_clock [get_pins $pin]]
+            set latest [expr {max($latest, $late)}]
+        } else {
+            if {![dict exists $::port_clock_cache $pin]} { dict set ::port_clock_cache $pin [late_clock [get_pins $pin]] }
+            set late [dict get $::port_clock_cache $pin]
+        }
+        set total [expr {$total + $late}]
+    }
+    expr {$latest - $total / [llength $::port_clock_pins]}
+}
+set port_clock_cache [dict create]
 
 # The earlier hold repairs padded these paths for the delays of that time, so their padding
 # is taken out first: hold buffers in front of the bytes and behind them up to the pins' own
@@ -271,8 +303,8 @@ for {set group 0} {$group < 4} {incr group} {
         set score [write_score $group]
         puts "clock: W register group $group: $change"
     }
-    puts [format "clock: W register group %d set with %d buffers and %s: ready side %.1f ps, pin side %.1f ps, hold %s, at the pins %s" \
-        $group [llength [write_pads $group]] [[[[ord::get_db_block] findInst $gate] getMaster] getName] {*}[lrange $score 1 4]]
+    puts [format "clock: W register group %d set with %d buffers and %s: ready side %.1f ps, pin side %.1f ps, hold %s, at the pins %s, latest byte %.1f ps after the port registers' mean" \
+        $group [llength [write_pads $group]] [[[[ord::get_db_block] findInst $gate] getMaster] getName] {*}[lrange $score 1 5]]
 }
 
 # The lane groups' loaded and held flops register load and its complement straight from the
