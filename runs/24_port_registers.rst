@@ -174,7 +174,7 @@ repair follow::
     hold: u_write_path.g_group[1].loaded$_DFF_P_/D from 9.4 to 21.0 ps with BUFx2_ASAP7_75t_L, setup 19.7 to -1.8 ps
 
 Run 33's slack check passed with setup +10.7 ps at SS (func and bist) and hold +7.5 ps at FF
-(capture), every mode's hold at least +7.5 ps::
+(func and bist; shift +9.7 ps and capture +9.2 ps)::
 
     PASS  slack        72 of 72 items passed, 271 s
     figures: period_ns=0.833 setup_slack_ns=0.010726 hold_slack_ns=0.007518
@@ -286,5 +286,28 @@ What failed or went unchecked
 - The flow's own estimates before routing read the ready ports' paths in capture up to
   30 ps away from the extraction, so the clock tree stage's delays are only a first guess.
 - Runs 24 to 33 were judged by the slack check alone, and run 29 also by rtl, structure,
-  crossings and clocks; the whole sign-off ran on release 2.1's clean checkout
-  (*run record 34*).
+  crossings and clocks; the whole sign-off ran in run 34 (below).
+
+Runs 34 and 35: the whole sign-off
+----------------------------------
+
+Run 34 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of ``8d46010``. Its
+layout equals run 33's (the same final netlist). The sign-off failed one check::
+
+    FAIL  clocks       42 of 44 items passed, 1223 s
+            fail port_skew/func/SS/core_clk: 0.044201 ns (at most 0.04165), u_write_path.g_lane[23].u_combine_lane.wdata[1]$_DFFE_PP_/CLK at 0.3762, mean 0.332; 64 of 888 port registers over
+    SIGNOFF FAIL xfb_1200 (not signed off): 27 passed; failed: clocks
+
+The W register bytes are port registers, and the ECO stage's two buffers in front of lane
+group 2's gate put them 44.2 ps after the port registers' mean, against 5% of the period.
+The other checks passed, with setup +10.7 ps and hold +7.5 ps as in run 33, and so did
+the own checks: 50,263 placed cells, SLVT 5.4%, shift skew 68.5 ps at SS, own IR at 1.25
+times 2.65 / 2.83% functional and 2.87 / 2.68% for the BIST of descriptor bank 0, the
+sign-off's IR 2.15 / 2.30% with the feed check passing, and every release target but the
+chains. The hand-off and the release run were not made.
+
+Commit ``9fe7dc0`` (run 35) keeps each group's latest byte within 37.65 ps of the mean
+clock arrival of the sampled flops in func at SS when it sets the delays. Lane group 2 now
+takes one buffer and ``ICGx5`` RVT, its latest byte 29.1 ps after that mean, and the
+flow's extraction reads setup +3.6 ps and capture hold +7.5 ps. Its sign-off on a clean
+checkout was started and had not finished when this record was written.

@@ -350,3 +350,23 @@ area without taps and fill.
      - 0 router, deck not run
      - not read
      - `24_port_registers.rst`
+   * - 34
+     - ``8d46010``, clean checkout
+     - whole sign-off, FAIL (27 passed, clocks: port skew 44.2 ps against 41.65 ps), own checks passed but the chain spread (listed open)
+     - +10.7
+     - 0
+     - +7.5
+     - none
+     - 0 router, 0 deck
+     - 9,247
+     - `24_port_registers.rst`
+   * - 35
+     - ``9fe7dc0``
+     - flow to GDS (+3.6 ps setup, +7.5 ps capture hold at the flow's extraction); sign-off started, not finished at this record
+     - not read
+     - not read
+     - not read
+     - none
+     - not read
+     - not read
+     - `24_port_registers.rst`
