@@ -309,5 +309,12 @@ chains. The hand-off and the release run were not made.
 Commit ``9fe7dc0`` (run 35) keeps each group's latest byte within 37.65 ps of the mean
 clock arrival of the sampled flops in func at SS when it sets the delays. Lane group 2 now
 takes one buffer and ``ICGx5`` RVT, its latest byte 29.1 ps after that mean, and the
-flow's extraction reads setup +3.6 ps and capture hold +7.5 ps. Its sign-off on a clean
-checkout was started and had not finished when this record was written.
+flow's extraction reads setup +3.6 ps and capture hold +7.5 ps. On the main work tree's
+layout of this commit the sign-off's clocks and slack checks passed::
+
+    PASS  slack        72 of 72 items passed, 526 s
+    PASS  clocks       44 of 44 items passed, 1497 s
+    figures: period_ns=0.833 setup_slack_ns=0.008144 hold_slack_ns=0.005068
+
+Setup is +8.1 ps, 1.9 ps under the +10 ps target, and hold +5.1 ps. Its whole sign-off on a
+clean checkout was started and had not finished when this record was written.

@@ -362,10 +362,10 @@ area without taps and fill.
      - `24_port_registers.rst`
    * - 35
      - ``9fe7dc0``
-     - flow to GDS (+3.6 ps setup, +7.5 ps capture hold at the flow's extraction); sign-off started, not finished at this record
-     - not read
-     - not read
-     - not read
+     - sign-off ``clocks`` and ``slack`` PASS in the main work tree; whole sign-off on a clean checkout not finished at this record
+     - +8.1
+     - 0
+     - +5.1
      - none
      - not read
      - not read

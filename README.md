@@ -26,9 +26,11 @@ is not made. Its layout (run 34, a clean checkout of `8d46010`) gave SIGNOFF FAI
 checks passed: the `clocks` check found lane group 2's W register bytes 44.2 ps after the
 port registers' mean clock arrival at SS, against 41.65 ps, because the ECO stage had put
 two buffers in front of their gate. Its own checks passed, every release target but the
-chain spread among them. Commit `9fe7dc0` bounds those delays (*run record 24*); its
-layout (run 35) was being signed off from a clean checkout when this README was written,
-so release 2.1 has no sign-off yet. The figures below are run 34's.
+chain spread among them. Commit `9fe7dc0` bounds those delays (*run record 24*). On its layout (run 35, main work
+tree) the sign-off's `clocks` and `slack` checks pass, at setup +8.1 ps, under the +10 ps
+target, and hold +5.1 ps. Its whole sign-off from a clean checkout was still running when
+this README was written, so release 2.1 has no sign-off yet. The figures below are run
+34's unless marked.
 
 | figure | target | release 2.0 (run 23) | run 34 | where |
 |---|---|---|---|---|
@@ -47,8 +49,8 @@ so release 2.1 has no sign-off yet. The figures below are run 34's.
 
 ## Open
 
-- Release 2.1 is not signed off (above). The bound on the W register delays was checked
-  only in the flow's own figures before this README was written.
+- Release 2.1 is not signed off (above). With the port-skew bound, setup at SS is +8.1 ps
+  against the +10 ps target (run 35): the W register delays now have less room.
 - Scan chain spread: 5.5% against 5%, listed in `signoff/pending`. Moving 128 tracker
   flops in the RTL (runs 21 and 22) and moving 61 flops of group 1 to group 2's clock at
   stitching (runs 29 and 30) balanced the chains but failed setup.
@@ -68,7 +70,7 @@ so release 2.1 has no sign-off yet. The figures below are run 34's.
 | 1.1 | `f53f9ad` | 1.0 GHz | 11 |
 | 1.2 | `b63b5ae` | 1.0 GHz | 15 |
 | 2.0 | `72a0040` | 1.2 GHz | 23 |
-| 2.1 | not made | 1.2 GHz | 34 failed `clocks`; 35 not finished |
+| 2.1 | not made | 1.2 GHz | 34 failed `clocks`; 35 passed `clocks` and `slack`, whole sign-off not finished |
 
 ## Using the repository
 
