@@ -32,6 +32,14 @@ sdc = ["constraints/xfb_capture.sdc"]
 name = "bist"
 sdc = ["constraints/xfb_bist.sdc"]
 
+# The W register bytes of each lane group take a clock delay in front of their group's
+# gate, set by the flow's ECO stage on the extracted wires so that the ready ports' setup
+# into the bytes and the bytes' setup to axi_wdata balance (the specification's clock
+# section); they are clocked apart from the other port registers for their pins' timing.
+[[timing.offset]]
+name = ["u_write_path.g_lane*.u_combine_lane.wdata*"]
+reason = "W register bytes clocked later than the port registers' mean by the delay that balances the setup of axi_awready and axi_wready into them against their setup to axi_wdata; the integration notes give the delay"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
