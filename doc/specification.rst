@@ -459,7 +459,9 @@ Shift groups
 ------------
 
 Every flop belongs to one of four shift groups, and group g is built around stripe g.
-The RTL gives each instance the clock of its group through its ``clk`` port. The top
+The RTL gives each instance the clock of its group through its ``clk`` port, and
+stream 1's start address the clock of group 2 through the stream state's
+``address_clk`` port. The top
 has one ``xfb_clock_mux`` per group (``u_clock_mux_group<g>``), which selects
 ``scan_clk<g>`` over ``core_clk`` when ``test_mode`` is set, and one more
 (``u_clock_mux_fabric``), which selects ``scan_clk0`` over ``fabric_clk`` for the
@@ -484,7 +486,7 @@ fabric flops. Each macro takes the clock of its group.
      - 4 to 7
    * - 2
      - the same for stream 2, with lanes 16 to 23
-     - write arbiter
+     - write arbiter; stream 1's start address (44 flops)
      - 8 to 11
    * - 3
      - the same for stream 3, with lanes 24 to 31
@@ -496,7 +498,12 @@ stay within 5% of each other. The stream logic and lanes give every group nearly
 same count, so the shared units decide the spread. The patch tracker, the largest of
 them, is in group 1, which therefore takes no other. Group 3 takes the register file
 besides the vertex input control, and group 0 the commit unit besides the AHB front
-end and the BIST controller. The scan chain check (``make scan-chains``) holds the
+end and the BIST controller. At the grade group 1 held 4,205 flops against 3,991 to
+4,014 in the others, and its chains were 5.5% longer than the shortest, so stream 1's
+start address (``start_address`` and ``address_carry``, 44 flops) takes group 2's clock.
+It is read only while the block is idle, and the placer puts it at the boundary of
+stripes 1 and 2. The groups then hold 4,014, 4,161, 4,035 and 4,006 flops, and the
+chains 1,001 to 1,041 (4.0%). The scan chain check (``make scan-chains``) holds the
 chain lengths of each stitched netlist to 5%. A shared unit has no region constraint
 and is placed by its connections, so its group's clock tree reaches it outside the
 group's stripe.

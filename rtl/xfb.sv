@@ -332,6 +332,9 @@ module xfb
 
     xfb_stream_state u_stream_state (
       .clk            (clk_group[s]),
+      // stream 1's start address takes shift group 2's clock, which keeps the four groups'
+      // scan chains within 5% of each other
+      .address_clk    (clk_group[s == 1 ? 2 : s]),
       .rst_n          (core_reset_n),
       .stream_enabled (stream_enable[s]),
       .commit         (commit),

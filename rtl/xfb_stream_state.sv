@@ -1,5 +1,8 @@
 module xfb_stream_state (
   input  logic        clk,
+  // the start address's clock: the core clock through the clock mux of the shift group that
+  // holds these flops (the specification's shift-group table)
+  input  logic        address_clk,
   input  logic        rst_n,
   input  logic        stream_enabled,
 
@@ -138,7 +141,7 @@ module xfb_stream_state (
 
   // start address in two steps: it is read only while the block is idle, so the upper
   // part may follow the lower part a cycle later
-  always_ff @(posedge clk) begin
+  always_ff @(posedge address_clk) begin
     {address_carry, start_address[31:5]} <= {1'b0, base[31:5]} + {1'b0, offset};
     start_address[47:32] <= base[47:32] + 16'(address_carry);
   end
