@@ -51,7 +51,7 @@ check-vt: $(OWN_CHECK_DIR)/6_final.odb
 	python3 scripts/count_vt.py $(OWN_CHECK_DIR)/6_final.def
 
 check-floorplan-final: $(OWN_CHECK_DIR)/6_final.odb
-	python3 scripts/check_floorplan.py $(BUILD)/flow/1_floorplan.def $(OWN_CHECK_DIR)/6_final.def $(OWN_CHECK_DIR)/3_cts.scan signoff/pending
+	python3 scripts/check_floorplan.py $(BUILD)/flow/1_floorplan.def $(OWN_CHECK_DIR)/6_final.def $(OWN_CHECK_DIR)/3_cts.scan
 
 cell-parts: $(OWN_CHECK_DIR)/6_final.odb
 	python3 scripts/cell_parts.py $(SYNTH_DIR)/$(TOP).v $(OWN_CHECK_DIR)/6_final.def

@@ -76,7 +76,7 @@ signoff-early: flow-checks equivalence
 	signoff run signoff/$(CONFIG).toml --early $(FLOW_DIR)/2_place.def --out $(BUILD)/signoff-early
 
 floorplan-check: signoff-early
-	python3 scripts/check_floorplan.py $(FLOW_DIR)/1_floorplan.def $(FLOW_DIR)/2_place.def $(FLOW_DIR)/2_place.scan signoff/pending
+	python3 scripts/check_floorplan.py $(FLOW_DIR)/1_floorplan.def $(FLOW_DIR)/2_place.def $(FLOW_DIR)/2_place.scan
 	python3 scripts/count_vt.py $(FLOW_DIR)/2_place.def
 
 ci-flow: floorplan-check
@@ -94,6 +94,12 @@ check-cases: $(FLOW_DIR)/2_place.odb
 		tests/cases/floorplan_bad > $(BUILD)/check-cases/floorplan.log 2>&1
 	grep "is turned E" $(BUILD)/check-cases/floorplan.log
 	grep "die 244.510 x 152.820 um, frozen at" $(BUILD)/check-cases/floorplan.log
+	# the placed layout with chain 4 cut to 950 flops in its definitions
+	rm -rf $(BUILD)/check-cases/uneven.scan && cp -r $(FLOW_DIR)/2_place.scan $(BUILD)/check-cases/uneven.scan
+	awk -F, '!($$1 == 4 && $$2 >= 950)' $(FLOW_DIR)/2_place.scan/chains.csv > $(BUILD)/check-cases/uneven.scan/chains.csv
+	! python3 scripts/check_floorplan.py $(FLOW_DIR)/1_floorplan.def $(FLOW_DIR)/2_place.def $(BUILD)/check-cases/uneven.scan \
+		> $(BUILD)/check-cases/chain_spread.log 2>&1
+	grep "FAIL chain lengths 950 to .* over 5%" $(BUILD)/check-cases/chain_spread.log
 	! python3 scripts/count_vt.py tests/cases/count_vt_slvt.def > $(BUILD)/check-cases/count_vt.log 2>&1
 	grep "SLVT 50.0%" $(BUILD)/check-cases/count_vt.log
 	! $(FLOW_ENV) FLOW_SDC=tests/cases/unmatched.sdc $(PNR_RUN) flow/check.tcl > $(BUILD)/check-cases/constraints.log 2>&1

@@ -98,7 +98,7 @@ $(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_WORK)/fresh
 $(HANDOFF_DIR)/scan_chains.csv: $(HANDOFF_DIR)/$(TOP).v
 	@for input in $(HANDOFF_FINAL)/scan/groups.csv $(HANDOFF_FINAL)/scan/chains.csv; do \
 		test -s $$input || { echo "handoff: missing $$input"; exit 1; }; done
-	python3 scripts/scan_chains.py check $< $(HANDOFF_FINAL)/scan signoff/pending > $(HANDOFF_WORK)/scan_chains.log 2>&1 \
+	python3 scripts/scan_chains.py check $< $(HANDOFF_FINAL)/scan > $(HANDOFF_WORK)/scan_chains.log 2>&1 \
 		|| { tail -10 $(HANDOFF_WORK)/scan_chains.log; exit 1; }
 	python3 flow/handoff.py scan-table $(HANDOFF_FINAL)/scan $@
 

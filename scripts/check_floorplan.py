@@ -5,11 +5,7 @@ import re
 import sys
 import tkinter
 
-USAGE = "usage: check_floorplan.py FLOORPLAN_DEF PLACED_DEF SCAN_FOLDER [PENDING]"
-
-# a chain spread over the target is reported open, not failed, while this key stands in the
-# pending list
-CHAIN_SPREAD_KEY = "release-target-chains"
+USAGE = "usage: check_floorplan.py FLOORPLAN_DEF PLACED_DEF SCAN_FOLDER"
 
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7")
 LEFS = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
@@ -383,15 +379,10 @@ def check_layers(faults, targets, interpreter, placed, limits_top="M7"):
 
 
 def main(arguments):
-    if len(arguments) not in (3, 4):
+    if len(arguments) != 3:
         print(USAGE, file=sys.stderr)
         return 2
-    floorplan_def, placed_def, scan_folder = arguments[:3]
-    pending = set()
-    if len(arguments) == 4:
-        for line in open(arguments[3]):
-            if line.strip() and not line.startswith("#"):
-                pending.add(line.split()[0])
+    floorplan_def, placed_def, scan_folder = arguments
     targets, interpreter = settings("floorplan/floorplan.tcl", "flow/settings.tcl")
     cells = read_lef([os.path.join(PLATFORM, "lef", name) for name in LEFS])
     floorplan = read_def(floorplan_def)
@@ -403,10 +394,6 @@ def main(arguments):
     check_pins(faults, targets, placed, "floorplan/pin_order.csv")
     check_scan(faults, targets, interpreter, cells, placed, scan_folder)
     check_layers(faults, targets, interpreter, placed)
-    if CHAIN_SPREAD_KEY in pending:
-        for fault in [fault for fault in faults if fault.startswith("chain lengths ")]:
-            print(f"open {fault} ({CHAIN_SPREAD_KEY})")
-            faults.remove(fault)
     for fault in faults[:40]:
         print(f"FAIL {fault}")
     if len(faults) > 40:

@@ -1,12 +1,10 @@
 #!/usr/bin/env python3
 """Scan chains of a stitched netlist against the chain and group definitions.
 
-  scan_chains.py check NETLIST SCAN_FOLDER [PENDING]
+  scan_chains.py check NETLIST SCAN_FOLDER
   scan_chains.py bench-table NETLIST SCAN_FOLDER TABLE
 
-Exit 0 when every check passes, 1 when one fails, 2 when the check cannot run. A length
-spread over the limit is reported open, not failed, while release-target-chains stands in
-the pending list.
+Exit 0 when every check passes, 1 when one fails, 2 when the check cannot run.
 """
 
 import csv
@@ -169,7 +167,7 @@ def load(netlist_path, folder):
     return design, chain_rows, members
 
 
-def check(netlist_path, folder, pending=()):
+def check(netlist_path, folder):
     design, chain_rows, members = load(netlist_path, folder)
     faults = []
 
@@ -246,10 +244,6 @@ def check(netlist_path, folder, pending=()):
     for chain in range(CHAINS):
         print(f"{chain:5d} {chain // CHAINS_PER_GROUP:5d} {lengths.get(chain, '-'):>6}")
     print(f"length spread {100 * spread:.1f}% (limit {100 * LENGTH_TOLERANCE:.0f}%)")
-    if "release-target-chains" in pending:
-        for fault in [fault for fault in faults if fault.startswith("chain lengths ")]:
-            print(f"open: {fault} (release-target-chains)")
-            faults.remove(fault)
     for fault in faults:
         print(f"fault: {fault}")
     print("SCAN-CHAINS " + ("FAIL" if faults else "PASS"))
@@ -278,12 +272,8 @@ def bench_table(netlist_path, folder, table_path):
 
 def main(arguments):
     try:
-        if len(arguments) in (3, 4) and arguments[0] == "check":
-            pending = set()
-            if len(arguments) == 4:
-                pending = {line.split()[0] for line in open(arguments[3])
-                           if line.strip() and not line.startswith("#")}
-            return check(arguments[1], arguments[2], pending)
+        if len(arguments) == 3 and arguments[0] == "check":
+            return check(arguments[1], arguments[2])
         if len(arguments) == 4 and arguments[0] == "bench-table":
             return bench_table(arguments[1], arguments[2], arguments[3])
         raise CannotRun(__doc__.strip().splitlines()[2] + " | " + __doc__.strip().splitlines()[3])

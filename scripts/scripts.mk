@@ -109,7 +109,7 @@ $(addprefix bist-netlist-,$(BIST_NETLISTS)): bist-netlist-%: $(CHECKS_DIR)/netli
 scan-chains: $(CHECKS_DIR)/netlist/$(LAYOUT_STAGE).v
 	@test -n "$(SCAN_DEFINITIONS)" || { echo "scan-chains: no chain definitions under $(FLOW_DIR)"; exit 1; }
 	@python3 scripts/run_check.py $(CHECKS_DIR)/runs/scan-chains.log SCAN-CHAINS 600 -- \
-		python3 scripts/scan_chains.py check $< $(SCAN_DEFINITIONS) signoff/pending
+		python3 scripts/scan_chains.py check $< $(SCAN_DEFINITIONS)
 
 # a shift through every chain, with the lengths of the chain definitions and the
 # inversions counted in the netlist
@@ -299,6 +299,10 @@ check-faults-scripts:
 		$(SIM_NETLIST) +macro_idle_edges +chain_table=$(abspath $(SCAN_CASES)/short_chain.table),--expect-fail)
 	@python3 scripts/run_check.py --expect-fail $(CASES_DIR)/scan-chains.log SCAN-CHAINS 60 -- \
 		python3 scripts/scan_chains.py check $(SCAN_CASES)/crossed.v $(SCAN_CASES)/crossed
+	@python3 scripts/run_check.py --expect-fail $(CASES_DIR)/scan-chains-uneven.log SCAN-CHAINS 60 -- \
+		python3 scripts/scan_chains.py check $(SCAN_CASES)/uneven.v $(SCAN_CASES)/uneven
+	@grep -q "^fault: chain lengths 4 to 5 differ by 25.0%, limit 5%" $(CASES_DIR)/scan-chains-uneven.log
+	@test "$$(grep -c '^fault:' $(CASES_DIR)/scan-chains-uneven.log)" -eq 1
 	@SKEW_DESIGN=$(SCAN_CASES)/late_clock.v SKEW_SPEF=$(SCAN_CASES)/late_clock.spef SKEW_CORNER=slow \
 		SKEW_RESULTS=$(CASES_DIR)/skew python3 scripts/run_check.py --expect-fail $(CASES_DIR)/shift-skew.log \
 		SHIFT-SKEW 600 -- $(PNR_RUN) scripts/shift_skew.tcl

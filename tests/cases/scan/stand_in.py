@@ -5,8 +5,9 @@
 
 xfb.v with good/ is correct. short_chain/ defines chain 6 one flop longer than
 xfb.v stitches it. crossed.v with crossed/ has a flop of group 1 on chain 2, a scan
-flop on no chain, and chains of three and five flops. late_clock.v clocks one flop
-of group 2 through eight buffers, with late_clock.spef for its parasitics.
+flop on no chain, and chains of three and five flops. uneven.v with uneven/ is
+correct but for chain 9, which is one flop longer than the others (25%). late_clock.v
+clocks one flop of group 2 through eight buffers, with late_clock.spef for its parasitics.
 """
 
 import os
@@ -111,6 +112,11 @@ def main(folder):
             lambda flop: "clk_group1" if flop == "u_chain2.stage[2]" else group_clock(flop),
             extra_wires=["unchained_q"], extra_cells=[loose_flop])
     definitions(os.path.join(folder, "crossed"), crossed)
+
+    uneven = [list(members) for members in chains]
+    uneven[9].append("u_chain9.stage[4]")
+    netlist(os.path.join(folder, "uneven.v"), uneven, group_clock)
+    definitions(os.path.join(folder, "uneven"), uneven)
 
     netlist(os.path.join(folder, "late_clock.v"), chains, group_clock, late_clock=("u_chain9.stage[1]", 2))
     parasitics(os.path.join(folder, "late_clock.spef"))
