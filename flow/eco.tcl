@@ -339,8 +339,134 @@ foreach pin [get_pins {u_write_path.g_group*.loaded*/D u_write_path.g_group*.hel
         [lindex $best 3] [lindex $best 1] $setup [lindex $best 2]]
 }
 
+# The earlier hold repairs padded the input ports' paths for the clock arrivals of their
+# time, before the trees were aligned again above, and some of that padding is now hold that
+# no mode needs while the same path is short of setup. So each input port's path within the
+# setup margin in func at SS loses every hold buffer along it, and its input buffer, where it
+# became a delay cell, turns back into a plain buffer. The hold repair below pads these paths
+# again as far as the extracted wires need.
+set padding [dict create]
+set input_buffers [dict create]
+set trimmed 0
+foreach path [find_timing_paths -from [all_inputs] -path_delay max -corner func_slow -slack_max $setup_margin \
+        -group_path_count 5000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+        set name [get_full_name [get_cells -of_objects $pin]]
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match hold* $name]} {
+            dict set padding $name 1
+        } elseif {[string match input* $name] && [string match HB* $master]} {
+            dict set input_buffers $name 1
+        }
+    }
+    incr trimmed
+}
+foreach name [dict keys $padding] { unbuffer $name }
+foreach name [dict keys $input_buffers] { replace_cell $name $port_buffer_cell }
+puts "hold: [dict size $padding] hold buffers and [dict size $input_buffers] input delay cells taken out of $trimmed input paths within the setup margin"
+
+# The B-response registers take axi_bvalid, axi_bid and axi_bresp through a short decode,
+# and their window between setup at SS and hold at FF is the narrowest of the ports': the
+# deep leaves of the arbiter's group tree put them late at FF, where hold repair pads the
+# decode, and the padding costs about twice as much at SS. With the hold buffers on its D
+# path taken out, each register's clock pin is hung on its leaf net or the net above it,
+# whichever gives the more setup once hold is padded to the margin (at about 2.3 ps of
+# setup for each picosecond of hold); the hold repair below pads it again.
+proc response_score {d_pin} {
+    lassign [flop_slacks $d_pin] setup hold
+    list [expr {$setup - 2.3 * max(0.0, $::eco_hold_margin - $hold)}] $setup $hold
+}
+set response_flops {}
+foreach path [find_timing_paths -from [get_ports {axi_bvalid axi_bid* axi_bresp*}] -path_delay min -corner func_fast \
+        -group_path_count 1000 -endpoint_path_count 1] {
+    set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+    if {[llength $cell] && [get_property $cell is_sequential]} { dict set response_flops [get_full_name $cell] 1 }
+}
+foreach name [dict keys $response_flops] {
+    set d_pin [get_pins "[get_name [get_cells $name]]/D"]
+    set inst [[ord::get_db_block] findInst $name]
+    # the hold buffers on its D path
+    set padding {}
+    foreach path [find_timing_paths -to $d_pin -path_delay min -corner func_fast -group_path_count 20 -endpoint_path_count 20] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+            set cell_name [get_full_name [get_cells -of_objects $pin]]
+            if {[string match hold* $cell_name] && $cell_name ni $padding} { lappend padding $cell_name }
+        }
+    }
+    foreach cell_name $padding { unbuffer $cell_name }
+    # its way up the tree
+    set clock_iterm [$inst findITerm CLK]
+    set leaf [$clock_iterm getNet]
+    set ways [list $leaf]
+    set net $leaf
+    for {set level 0} {$level < 1} {incr level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+        lappend ways $net
+    }
+    set before [response_score $d_pin]
+    set best [list [lindex $before 0] $leaf]
+    foreach net [lrange $ways 1 end] {
+        $clock_iterm disconnect
+        $clock_iterm connect $net
+        set score [response_score $d_pin]
+        if {[lindex $score 0] > [lindex $best 0] + 1.0} { set best [list [lindex $score 0] $net] }
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect [lindex $best 1]
+    set after [response_score $d_pin]
+    puts [format "clock: %s on %s (%d up) after %d hold buffers out: setup %.1f to %.1f ps, hold %.1f to %.1f ps" $name \
+        [[lindex $best 1] getName] [lsearch $ways [lindex $best 1]] [llength $padding] [lindex $before 1] [lindex $after 1] \
+        [lindex $before 2] [lindex $after 2]]
+}
+
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_hold $eco_hold_margin
+
+# Hold repair pads a path in whole delay cells, so a path that it leaves short of the setup
+# margin may carry more delay than its hold needs. Each hold buffer on such a path in func
+# at SS takes the smallest cell of the ladder below that keeps the worst hold through it, in
+# every mode and at both corners, at the margin.
+set hold_ladder {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+proc hold_through {name} {
+    set hold inf
+    foreach mode $::modes {
+        foreach corner $::corners {
+            set hold [expr {min($hold, [worst [find_timing_paths -through [get_pins $name/Y] -path_delay min \
+                -corner ${mode}_$corner -group_path_count 1]])}]
+        }
+    }
+    return $hold
+}
+set padding {}
+foreach path [find_timing_paths -path_delay max -corner func_slow -slack_max $setup_margin \
+        -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if {[string match hold* $name] && $name ni $padding} { lappend padding $name }
+    }
+}
+set smaller 0
+foreach name $padding {
+    set kept [get_property [get_cells $name] ref_name]
+    set rank [lsearch $hold_ladder $kept]
+    if {$rank <= 0} continue
+    foreach cell [lrange $hold_ladder 0 [expr {$rank - 1}]] {
+        replace_cell $name $cell
+        if {[hold_through $name] >= $eco_hold_margin} break
+        set cell $kept
+    }
+    replace_cell $name $cell
+    if {$cell ne $kept} { incr smaller }
+}
+puts "hold: [llength $padding] hold buffers on paths within the setup margin, $smaller of them made smaller"
 detailed_placement
 
 # wiring again
