@@ -14,7 +14,7 @@ Views
 
 ``make handoff`` builds every view from the release database into
 ``build/handoff/``, after ``make signoff`` (or ``make final`` and ``make own-checks``).
-Figures in these notes come from run 23, the sign-off run of release 2.0, unless another
+Figures in these notes come from run 44, the sign-off run of release 2.1, unless another
 run is named.
 
 .. list-table::
@@ -62,33 +62,42 @@ run is named.
 Release 2.1
 -----------
 
-Release 2.1 is a new layout of release 2.0's RTL at the same 833 ps core clock. The
-function, the ports, the register map, the outline, every pin with its layer and
-rectangle, the pin order, the power grid and the LEF are release 2.0's, so a copy takes
-release 2.0's place in the floorplan without change. The placement, the clock trees and
-the wiring are new, so the GDS, the netlist, the chain table, the SPEF, the Liberty views
-and the resolved constraints replace release 2.0's.
+Release 2.1 is a new layout at the same 833 ps core clock. The function, the ports, the
+register map, the outline, every pin with its layer and rectangle, the pin order, the
+power grid and the LEF are release 2.0's, so a copy takes release 2.0's place in the
+floorplan without change. The RTL differs only in the clock of stream 1's start address,
+44 flops that move from shift group 1 to group 2, so that the 16 chains are 1,001 to
+1,041 flops, within 4.0% (*Bunbury-XFB specification*, section Shift groups). The
+netlist, the placement, the clock trees and the wiring are new, so the GDS, the netlist,
+the chain table, the SPEF, the Liberty views and the resolved constraints replace
+release 2.0's.
 
 The AXI and vertex link port registers are now placed by design under the control group
-of pins, and the W register's clock delays are set on the routed database (*Bunbury-XFB
-specification*, sections Port registers and Clock structure). Three things reach the
-chip:
+of pins, the W register's clock delays are set on the routed database, and the
+B-response registers hang on the clock tree where their setup and hold window is widest
+(*Bunbury-XFB specification*, sections Port registers and Clock structure). Four things
+reach the chip:
 
-- The insertion delays of every clock moved. At SS the sign-off timing of run 33
-  reads 332.0 ps for ``core_clk`` and 323.0 ps for ``fabric_clk``, against release
-  2.0's 319.0 and 295.5 ps (`Clocks`_). The chip balances its ``core_clk`` and
+- The insertion delays of every clock moved (`Clocks`_). At SS the sign-off timing of
+  run 44 reads 325.2 ps for ``core_clk`` and 296.2 ps for ``fabric_clk``, against
+  release 2.0's 319.0 and 295.5 ps. The chip balances its ``core_clk`` and
   ``fabric_clk`` branches and its scan clocks to the new figures.
 - The port timing moved with the registers, within the unchanged port budgets, so the
   chip must time its partners against the new Liberty views and SPEF.
+- The W register bytes, whose outputs drive ``axi_wdata`` and ``axi_wstrb``, are
+  clocked after the port registers' mean arrival by the delay in front of their lane
+  group's gate, by up to 35.0 ps at SS in ``func`` (lane group 2, the ECO stage's figure
+  for run 44). The sign-off lists them as registers clocked apart for pin timing. Their
+  outputs' timing includes the delay, so the Liberty views and the SPEF carry it, and
+  the other 632 port registers lie within 25.3 ps of the mean at SS (limit 41.65 ps).
 - The scan clock pads in front of the block's clock muxes are set again on the
   extracted wires of the routed database. The groups' mean arrivals in ``capture`` then
-  lie 13.7 ps below the latest group's in sum, where the clock tree stage's pads alone
-  left 41.9 ps (run 33). The 20 ps allowed between the scan clock ports stands.
+  lie 13.6 ps below the latest group's in sum, where the clock tree stage's pads alone
+  left 41.4 ps (run 44). The 20 ps allowed between the scan clock ports stands.
 
-The layout of release 2.1 meets the hold target in ``capture`` that release 2.0 missed
-(+9.2 ps at FF in run 33). The chain lengths still differ by 5.5% of the shortest
-against 5%, and that target stays open (*Bunbury-XFB specification*, section
-Implementation targets). The tables below give release 2.0's figures.
+Release 2.1 meets every target of the block (*Bunbury-XFB specification*, section
+Implementation targets): setup +10.0 ps at SS, hold +5.9 ps at FF, and the chains within
+5%, which release 2.0 missed with hold in ``capture`` at +3.3 ps and chains at 5.5%.
 
 Release 2.0
 -----------
@@ -189,12 +198,11 @@ Clocks
        arrival at the block's ports must lie within 20 ps of each other.
 
 Insertion delay from each clock port to the block's registers, the mean over the
-registers, after the clock trees, from the sign-off timing of run 23. Every figure is
-new in release 2.0. The functional clocks are no longer held to release 1.1's, and
-``core_clk`` arrives 15.5 ps earlier at SS than in release 1.2 (334.5 / 248.1 /
-199.8 ps), while ``fabric_clk`` is within 0.7 ps of release 1.2's (296.2 / 217.7 /
-171.5 ps). The scan clocks are padded so that the four groups capture together, and the
-table gives ``capture``. Shift reads the same figures within 0.1 ps.
+registers, after the clock trees, from the sign-off timing of run 44. Every figure is
+new in release 2.1: ``core_clk`` arrives 6.2 ps later at SS than in release 2.0 (319.0 /
+236.9 / 191.0 ps), and ``fabric_clk`` within 0.7 ps of release 2.0's (295.5 / 217.3 /
+171.6 ps). The scan clocks are padded so that the four groups capture together, and the
+table gives ``capture``. Shift reads the same figures within 0.2 ps.
 
 .. list-table::
    :header-rows: 1
@@ -205,34 +213,34 @@ table gives ``capture``. Shift reads the same figures within 0.1 ps.
      - TT
      - FF
    * - ``core_clk`` (``func``, ``bist``)
-     - 319.0 ps
-     - 236.9 ps
-     - 191.0 ps
+     - 325.2 ps
+     - 241.6 ps
+     - 194.8 ps
    * - ``fabric_clk`` (``func``, ``bist``)
-     - 295.5 ps
-     - 217.3 ps
-     - 171.6 ps
+     - 296.2 ps
+     - 217.9 ps
+     - 172.0 ps
    * - ``scan_clk0`` (``shift``, ``capture``)
-     - 312.3 ps
-     - 227.8 ps
-     - 179.9 ps
+     - 309.6 ps
+     - 226.0 ps
+     - 178.6 ps
    * - ``scan_clk1``
-     - 310.8 ps
-     - 226.8 ps
-     - 179.6 ps
+     - 312.0 ps
+     - 228.1 ps
+     - 180.6 ps
    * - ``scan_clk2``
-     - 302.4 ps
-     - 224.7 ps
-     - 180.8 ps
+     - 306.3 ps
+     - 229.2 ps
+     - 185.3 ps
    * - ``scan_clk3``
-     - 303.7 ps
-     - 226.2 ps
-     - 182.1 ps
+     - 313.4 ps
+     - 233.3 ps
+     - 187.8 ps
 
 All eight copies share these figures, so the chip balances its eight ``core_clk`` and
-``fabric_clk`` branches to the same arrival at the pins. Each SRAM macro is clocked 27.5
-to 75.1 ps ahead of the mean of the ``core_clk`` registers at SS through its own clock
-gate, inside these figures (the flow's estimate at the clock tree stage of run 20).
+``fabric_clk`` branches to the same arrival at the pins. Each SRAM macro is clocked 35.1
+to 72.1 ps ahead of the mean of the ``core_clk`` registers at SS through its own clock
+gate, inside these figures (the flow's estimate at the clock tree stage of run 44).
 
 The four scan clock pins stand beside the block's clock muxes on the west edge. They
 are separate chip routes, so they must be routed as matched nets from one source to
@@ -266,7 +274,7 @@ second rising edge of its clock at which the pin is high, so the block takes its
 transfer on a port at the third edge. The behaviour of each reset alone, and the first
 transfer after each, are specified in *Bunbury-XFB interface*, section Resets. Both
 resets pass in simulation on the release netlist at core periods of 1.0 and 0.833 ns
-(``make reset-x`` and ``make reset-grade``, run 23).
+(``make reset-x`` and ``make reset-grade``, run 44).
 
 The vertex link's partner (the domain-shader output) and the AXI partner (this copy's
 crossbar port) must be reset with ``core_rst_n``: in reset whenever it is low, and
@@ -316,7 +324,7 @@ Scan
 
 There are 16 chains, four per shift group. Chain c runs from ``scan_in[c]`` to
 ``scan_out[c]`` on ``scan_clk<c/4>`` (rounded down), and the chain definitions
-(``scan_chains.csv``) give its length, 997 to 1,052 flops. Its inversion follows from
+(``scan_chains.csv``) give its length, 1,001 to 1,041 flops. Its inversion follows from
 the netlist (*Bunbury-XFB interface*, section Scan). A pattern is shifted at 200 MHz
 with the four clocks staggered, for as many cycles as the longest chain.
 
@@ -355,7 +363,7 @@ time:
 
 ``STATUS`` and the pins report pass or fail per macro in ``bist_fail_map`` (bits 0 to 3
 the vertex caches, 4 to 7 the primitive buffers, 8 and 9 the descriptor banks). Memory
-BIST and a shift through every chain pass in simulation on the release netlist (run 23):
+BIST and a shift through every chain pass in simulation on the release netlist (run 44):
 ``make bist-netlist`` with and without injected faults, at core periods of 1.0 and
 0.833 ns, and ``make scan-shift``.
 
@@ -387,19 +395,72 @@ The workload's power at TT in the sign-off, with the energy of one core cycle:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 24 24 24
 
    * - figure
+     - release 2.1, 1.2 GHz (run 44)
      - release 2.0, 1.2 GHz (run 23)
      - release 1.2, 1.0 GHz (run 15)
    * - the whole block
+     - 33.10 mW, 27.57 pJ a cycle
      - 32.97 mW, 27.46 pJ a cycle
      - 25.75 mW, 25.75 pJ a cycle
    * - outside the SRAMs
+     - 17.59 mW, 14.65 pJ a cycle
      - 17.31 mW, 14.42 pJ a cycle
      - 12.97 mW, 12.97 pJ a cycle
 
-The static drop of release 2.0:
+The static drop of release 2.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - load, run 44
+     - current per rail
+     - worst drop, VDD / VSS
+   * - functional long-strip workload at TT (sign-off), 1.0 times, each rail at its worst
+       offset (VDD 35, 55 um; VSS 45, 5 um)
+     - 33.10 mW, 47.3 mA
+     - 1.85% / 2.09% (limit 2.4%)
+   * - functional workload, 1.25 times (project's check)
+     - 38.03 mW, 54.3 mA
+     - 2.46% / 2.63% (limit 3%)
+   * - shift load, 1.25 times (project's check)
+     - 26.66 mW, 38.1 mA
+     - 1.22% / 1.14% (limit 3%)
+   * - memory BIST of a descriptor bank, 1.25 times
+     - 25.22 to 25.24 mW, 36.0 to 36.1 mA
+     - 2.84% / 2.65% at bank 0, 2.69% / 2.59% at bank 1 (limit 3%)
+   * - memory BIST of a primitive buffer, 1.25 times
+     - 25.12 to 25.31 mW, 35.9 to 36.2 mA
+     - 1.94% to 2.32% / 2.04% to 2.47% (limit 3%)
+   * - memory BIST of a vertex cache, 1.25 times
+     - 24.41 to 24.80 mW, 34.9 to 35.4 mA
+     - 1.93% to 2.22% / 2.03% to 2.30% (limit 3%)
+
+Memory BIST of descriptor bank 0 is the heaviest load on both rails.
+
+The SRAMs count 4 pJ an access at the core clock, 4.8 mW at an access in every cycle at
+1.2 GHz, scaled by the access rate: 50% for the primitive buffers, 16.5% for the vertex
+caches and 0.3% to 0.4% for the descriptor banks in the functional workload, 1 mW each
+in shift, and 4.8 mW for the macro under BIST, whose march clocks it in every cycle
+while the others are idle. The BIST load takes the cells' activity from a BIST run on
+the final netlist over that march, scaled from that run's 1.0 ns to the grade's clock.
+The sign-off power check counts each macro by the same rule, as nearly as one figure per
+macro type allows: each large macro gets 0.737 mW on top of what its view charges for
+its gated clock, and the banks, whose views exceed their rule figure, get nothing
+(*Bunbury-XFB specification*, section SRAM power in the sign-off). With release 2.0's
+views primitive buffer 3 counted its rule figure of 2.4 mW and every other macro more;
+release 2.1 keeps the same top-up.
+The project's check counts its own sum of cell and SRAM power, with each SRAM at its
+rule figure, so its functional load is not 1.25 times the sign-off's total. It writes
+its current per rail to ``ir_drop.csv``.
+
+Release 2.0 (run 23)
+--------------------
+
+The same loads on release 2.0:
 
 .. list-table::
    :header-rows: 1
@@ -428,22 +489,6 @@ The static drop of release 2.0:
      - 24.33 to 24.72 mW, 34.8 to 35.3 mA
      - 2.04% to 2.22% / 2.08% to 2.30% (limit 3%)
 
-Memory BIST of descriptor bank 0 is the heaviest load on both rails.
-
-The SRAMs count 4 pJ an access at the core clock, 4.8 mW at an access in every cycle at
-1.2 GHz, scaled by the access rate: 50% for the primitive buffers, 16.5% for the vertex
-caches and 0.3% to 0.4% for the descriptor banks in the functional workload, 1 mW each
-in shift, and 4.8 mW for the macro under BIST, whose march clocks it in every cycle
-while the others are idle. The BIST load takes the cells' activity from a BIST run on
-the final netlist over that march, scaled from that run's 1.0 ns to the grade's clock.
-The sign-off power check counts each macro by the same rule, as nearly as one figure per
-macro type allows: each large macro gets 0.737 mW on top of what its view charges for
-its gated clock, and the banks, whose views exceed their rule figure, get nothing
-(*Bunbury-XFB specification*, section SRAM power in the sign-off). With release 2.0's
-views primitive buffer 3 counts its rule figure of 2.4 mW and every other macro more.
-The project's check counts its own sum of cell and SRAM power, with each SRAM at its
-rule figure, so its functional load is not 1.25 times the sign-off's total. It writes
-its current per rail to ``ir_drop.csv``.
 
 Release 1.2 (run 15)
 --------------------

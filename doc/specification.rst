@@ -622,7 +622,7 @@ lanes: groups 0 and 3 next to the control region and groups 1 and 2 beyond them.
 A region's width is set by pins, 0.384 um a pin: the control region spans its 91 pins
 and each W register region half of that. A region's height is as many of the top rows as its
 cells fill at a density of 0.4, and at least four. The regions are inclusive, so other
-cells are still placed among the members. In run 33 the flow made these regions:
+cells are still placed among the members. In runs 33 and 44 the flow made these regions:
 
 .. list-table::
    :header-rows: 1
@@ -747,7 +747,8 @@ in front of its mux until its group's mean arrival in capture meets the latest g
 which moves the scan clocks alone. Release 2.1 aligns them once more on the routed
 database (below). Within each group the skew in shift must stay within 80 ps, including
 the fabric tree against group 0's core tree. Release 2.0 reads at most 49.1 ps at SS and
-31.7 ps at FF (group 2, run 23).
+31.7 ps at FF (group 2, run 23), release 2.1 63.2 ps at SS and 36.1 ps at FF (group 2,
+run 44).
 
 The port budgets count from the mean arrival at the registers, and the chip balances
 its partners to the insertion delays in the integration notes. Release 1.2 padded each
@@ -795,7 +796,7 @@ port paths. Then, one step at a time, it adds, resizes or removes a buffer, or c
 the gate's size (``ICGx1`` to ``ICGx5``, LVT or RVT), while that raises the lesser of the
 pin side and of the ready side that is left after hold repair, with the bytes' hold held
 at the 10 ps margin. The gate's size is the finer step. The layout of release 2.1
-sets these delays (run 33):
+sets these delays (run 44):
 
 .. list-table::
    :header-rows: 1
@@ -808,29 +809,29 @@ sets these delays (run 33):
      - pin side (ps)
      - bytes' hold at FF (ps)
    * - 0
-     - 22.8 ps (hold)
-     - 1, ``ICGx5_ASAP7_75t_R``
-     - +22.0
-     - +34.1
-     - +10.6, ``capture``
+     - 22.0 ps (hold)
+     - none, ``ICGx1_ASAP7_75t_R``
+     - +5.8
+     - +58.0
+     - +13.5, ``capture``
    * - 1
-     - 25.1 ps (hold)
-     - none, ``ICGx1_ASAP7_75t_R``
-     - +18.1
-     - +51.8
-     - +13.9, ``capture``
+     - 25.4 ps (hold)
+     - 1, ``ICGx3_ASAP7_75t_L``
+     - +8.1
+     - +55.7
+     - +10.1, ``capture``
    * - 2
-     - 26.7 ps (hold)
-     - 2, ``ICGx1_ASAP7_75t_L``
-     - +41.1
-     - +46.5
-     - +10.9, ``func``
+     - 20.7 ps (hold)
+     - 1, ``ICGx5_ASAP7_75t_R``
+     - +28.8
+     - +61.2
+     - +10.6, ``capture``
    * - 3
-     - none (hold)
-     - none, ``ICGx1_ASAP7_75t_R``
-     - +10.7
-     - +33.6
-     - +15.0, ``capture``
+     - 17.2 ps (hold)
+     - 1, ``ICGx4_ASAP7_75t_R``
+     - +28.1
+     - +48.0
+     - +10.7, ``capture``
 
 The sides and the hold are the ECO's own figures on the extracted wires, before its
 setup and hold repair and the new wiring. The sign-off figures of the same paths are in
@@ -841,11 +842,40 @@ register delays. The clock tree stage pads the scan clocks on its estimates, and
 routing the groups' mean arrivals came up to 42 ps apart, while a port counts from the
 mean arrival of its own group. The ECO adds, resizes or removes one buffer at a time in
 front of a group mux's scan input, while that brings the groups' mean arrivals at SS,
-sampled on every sixteenth flop, nearer the latest group's. In run 33 it resizes
+sampled on every sixteenth flop, nearer the latest group's. In run 44 it resizes
 group 1's pad to ``BUFx5`` and takes the sum of the groups' distances below the latest
-from 41.9 to 13.7 ps. The tree builder alone balances the groups in ``func``, because the
+from 41.4 to 13.6 ps. The tree builder alone balances the groups in ``func``, because the
 same alignment there only moved the port reference later and cost the W register's
 ready side up to 17 ps.
+
+The W register bytes are port registers that are clocked apart from the rest on purpose,
+and the sign-off configuration lists them as registers clocked apart for pin timing, with
+the reason above. The sign-off's port-skew check then holds the other port registers to
+5% of the period from their mean arrival and leaves the 256 bytes out. In release 2.1's
+layout (run 44) the latest byte, of lane group 2, arrives 35.0 ps after the sampled
+flops' mean in ``func`` at SS, by the ECO stage's own figure. In run 37's layout, which
+the chain move replaced, it arrived 48.7 ps after that mean, and 44.2 ps after the port
+registers' mean in the sign-off of the same layout (run 34); run 35 had bounded the
+delays to 37.65 ps instead, which cost 2.6 ps of setup.
+
+After the W register delays the ECO stage sets three more things before its setup and hold
+repair (*run record 36*, runs 38 to 43):
+
+- Every input port's path within the 10 ps setup margin in ``func`` at SS loses the hold
+  buffers along it, and an input buffer that became a delay cell turns back into a
+  buffer, so that the hold repair pads these paths for the trees as they are now. On
+  release 2.1's layout it finds none; on the stitching move's layout of run 38 it took
+  out 39 cells.
+- The B-response registers (``response_done`` and ``response_error``), which take
+  ``axi_bvalid``, ``axi_bid`` and ``axi_bresp`` through a short decode, lose the hold
+  buffers on their D paths, and each hangs its clock pin on its leaf net or the net
+  above it, whichever gives the more setup once hold is padded to the margin, counting
+  about 2.3 ps of setup at SS for each picosecond of hold at FF. Nine buffers below
+  their group's mux they arrived 38 ps after the port reference at FF, and the padding
+  of the decode left them setup +6.5 ps and hold -0.5 ps (run 40).
+- After the hold repair, each hold buffer on a path short of the setup margin takes the
+  smallest cell of ``BUFx2``, ``HB1`` to ``HB4`` that keeps the worst hold through it,
+  in every mode and at both corners, at the margin, since the repair pads in whole cells.
 
 Implementation targets
 ----------------------
@@ -872,40 +902,50 @@ Implementation targets
      - 3% of the supply per rail at 1.25 times the heavier load (see `IR drop`_)
 
 ``make release-targets`` judges the cell count, setup and hold against the sign-off
-run's figures. Release 2.0's figures come from the sign-off of run 23, the cell counts
-from its final DEF by the rules of ``scripts/cell_parts.py`` and ``scripts/count_vt.py``,
-and the chain lengths from its chain table.
+run's figures. Each release's figures come from its sign-off run (run 23 for release
+2.0, run 44 for release 2.1), the cell counts from its final DEF by the rules of
+``scripts/cell_parts.py`` and ``scripts/count_vt.py``, and the chain lengths from its
+chain table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 31 23 23 23
 
    * - figure
      - release 2.0 (run 23)
+     - release 2.1 (run 44)
      - target
    * - placed standard cells
      - 48,844
+     - 51,275
      - at most 52,500
    * - SLVT cells
      - 3,142, 6.4%
+     - 2,514, 4.9%
      - at most 25%
    * - setup at SS, ``func`` and ``bist``
      - +15.1 ps
+     - +10.0 ps
      - at least +10 ps
    * - hold at FF, ``func``, ``shift`` and ``bist``
      - +9.8 ps
+     - +5.9 ps (``func`` and ``bist``), +9.6 ps (``shift``)
      - at least +5 ps
    * - hold at FF, ``capture``
      - +3.3 ps, missed
+     - +9.6 ps
      - at least +5 ps
    * - scan chain lengths
      - 997 to 1,052 flops, 5.5% of the shortest, missed
+     - 1,001 to 1,041 flops, 4.0%
      - within 5%
    * - sign-off static IR on the workload at 1.0 times, VDD / VSS
      - 1.88% / 2.08%
+     - 1.85% / 2.09%
      - at most 2.4%
    * - static IR at 1.25 times, worst load, VDD / VSS
      - 2.85% / 2.66%, memory BIST of descriptor bank 0
+     - 2.84% / 2.65%, memory BIST of descriptor bank 0
      - at most 3%
 
 Two targets are missed and open. Hold in ``capture`` at FF is below +5 ps at five
@@ -914,9 +954,9 @@ lane group 3's registered copy of ``load`` (+3.4 ps). The chains are longer in g
 which holds the whole patch tracker. The drop of every load at 1.25 times is listed in
 *Bunbury-XFB integration notes*, section Power.
 
-The layout of release 2.1 closes the hold target in ``capture``. Its sign-off slack
-check reads +10.7 ps of setup at SS, +9.2 ps of hold at FF in ``capture`` and +7.5 ps in
-``func`` and ``bist`` (run 33). The chains are unchanged.
+Release 2.1 meets every target (run 44): setup +10.0 ps at SS, hold +5.9 ps at FF in
+``func`` and ``bist`` and +9.6 ps in ``shift`` and ``capture``, and chains of 1,001 to
+1,041 flops (4.0%).
 
 Power grid
 ==========
@@ -1231,26 +1271,31 @@ and other cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 40 15 15 15 15
 
    * - part
      - release 1.1 (run 11)
      - release 1.2 (run 15)
      - release 2.0 (run 23)
+     - release 2.1 (run 44)
    * - cells of the synthesized netlist, scan flops swapped in place
      - 40,428
      - 40,573
      - 40,988
+     - 40,916
    * - hold buffers, with the 16 scan input delay cells from release 1.2 on and the 256
        vertex data delay cells in release 2.0
      - 4,634
      - 2,821
      - 2,995
+     - 4,327
    * - clock trees, clock port and fabric latency buffers
      - 1,500
      - 1,314
      - 1,315
+     - 1,313
    * - port buffers
+     - 719
      - 719
      - 719
      - 719
@@ -1258,14 +1303,17 @@ and other cells.
      - 4,600
      - 2,251
      - 2,771
+     - 3,864
    * - scan output gates, clock pads and other cells
      - 48
      - 53
      - 56
+     - 136
    * - placed standard cells
      - 51,929
      - 47,731
      - 48,844
+     - 51,275
 
 Synthesis reports 40,589 cells for release 1.2. In release 1.2, 145 more of them reach
 the layout under their own names than in release 1.1, because repair remaps and removes
@@ -1275,10 +1323,13 @@ data inputs' delay cells alone are 256. Its other cells are 34 tie cells, 16 sca
 gates, two scan clock pads and the four pads in front of the W register's clock gates.
 The synthesized count of run 23 equals the sign-off's count of logic cells.
 
-The layout of release 2.1 places about 50,300 standard cells (run 33). Most of the rise
-is the hold repair of the ECO stage on the routed database, which adds about 900
-buffers, and the rest the ready fan-out to the W register, built by rule (`Port
-registers`_).
+Release 2.1 places 51,275 standard cells (run 44), 2,431 more than release 2.0: 1,332
+more hold buffers, most of them from the hold repair of the ECO stage on the routed
+database, 1,093 more repair buffers, among them the ready fan-out to the W register
+built by rule (`Port registers`_), and 80 more other cells, among them the pads in front
+of the W register's gates, the capture pads and the ``loaded`` and ``held`` flops'
+buffers; 72 fewer cells of the synthesized netlist reach the layout under their own
+names.
 
 RTL freeze
 ----------
@@ -1575,9 +1626,10 @@ total. Power is reported for the grade and is held to no target.
 Change after release 2.0: port registers by design (release 2.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.1 is a new layout of release 2.0's RTL at the same clocks. The function, the
-ports, the register map, the outline, the pins, the power grid and the shift groups are
-release 2.0's. Release 2.0 left the port registers to the global placer and delayed the
+Release 2.1 is a new layout at the same clocks. The function, the ports, the register
+map, the outline, the pins and the power grid are release 2.0's; the RTL changes only in
+the clock of stream 1's start address, which moves 44 flops from shift group 1 to group 2
+(`Shift groups`_). Release 2.0 left the port registers to the global placer and delayed the
 W register's clocks by constants taken from an earlier run, so a change elsewhere moved
 the port paths by 20 to 30 ps, and hold in ``capture`` at FF missed its target at
 +3.3 ps. Release 2.1 sets these paths by rule:
@@ -1599,15 +1651,17 @@ the port paths by 20 to 30 ps, and hold in ``capture`` at FF missed its target a
 
 The ECO's hold repair adds about 900 buffers, most of them for endpoints in ``shift``
 and ``func`` at FF that the extraction reads between 0 and 10 ps, and the layout places
-about 50,300 standard cells (`Sizing`_). The sign-off's slack check reads +10.7 ps of setup at SS and
-+9.2 ps of hold at FF in ``capture`` (run 33), so release 2.0's miss in ``capture`` is
-closed (`Implementation targets`_).
+51,275 standard cells (`Sizing`_). The sign-off's slack check reads +10.0 ps of setup at
+SS and +9.6 ps of hold at FF in ``capture`` (run 44), so release 2.0's miss in
+``capture`` is closed (`Implementation targets`_).
 
-The chain spread stays open at 5.5%. Moving 61 flops of shift group 1 to group 2's clock
-mux at stitching brought the chains within 3.5%, but group 1's tree was built anew, and
-the sign-off failed setup by 26.5 and 11.9 ps (runs 29 and 30), so the move was taken
-back. *Run record 24* gives the runs, the W register figures of each and the port paths
-of release 2.0 against release 2.1.
+Moving 61 flops of shift group 1 to group 2's clock mux at stitching brought the chains
+within 3.5%, but group 1's tree was built anew and came out about 20 ps late after
+routing, and the sign-off failed setup by 26.5, 11.9 and 10.2 ps (runs 29, 30 and 38), so
+the move was taken back. The RTL now gives stream 1's start address group 2's clock
+(`Shift groups`_), and the chains are within 4.0%. *Run record 24* gives the runs to 35,
+the W register figures of each and the port paths of release 2.0 against release 2.1's
+first layout; *run record 36* gives the runs from 36 on.
 
 Protocol model
 ==============

@@ -272,7 +272,7 @@ now, and their margins are set on the routed database, so a change elsewhere no 
 moves them by the 20 to 30 ps that runs 21 and 22 saw; runs 29 and 30 show that a new tree
 still moves them.
 
-.. image:: images/final.png
+.. image:: images/run33_final.png
 
 What failed or went unchecked
 -----------------------------

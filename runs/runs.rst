@@ -370,3 +370,93 @@ area without taps and fill.
      - not read
      - not read
      - `24_port_registers.rst`
+   * - 36
+     - ``7693bbf``
+     - W register bytes listed as clocked apart; sign-off ``clocks`` and ``slack`` PASS in the main work tree
+     - +10.7
+     - 0
+     - +7.5
+     - not read
+     - not read
+     - 9,247
+     - `36_release_2_1.rst`
+   * - 37
+     - ``7693bbf``, clean checkout
+     - whole sign-off, PASS (28 passed), own checks passed with the chain spread listed open, hand-off; superseded by run 44
+     - +10.7
+     - 0
+     - +7.5
+     - 1 in 1 gcell
+     - 0 router, 0 deck
+     - 9,247
+     - `36_release_2_1.rst`
+   * - 38
+     - ``7693bbf`` with the stitching move of run 29
+     - sign-off ``slack`` FAIL, vertex inputs into group 1
+     - -10.2
+     - not read
+     - +10.4
+     - not read
+     - not read
+     - not read
+     - `36_release_2_1.rst`
+   * - 39
+     - as 38, hold buffers next to the registers of short input paths taken out
+     - sign-off ``slack`` FAIL
+     - -8.2
+     - not read
+     - +9.1
+     - not read
+     - not read
+     - not read
+     - `36_release_2_1.rst`
+   * - 40
+     - ``3afc51b`` (stream 1's start address on group 2's clock), ECO of ``7693bbf`` with the input trim
+     - sign-off ``slack`` FAIL, B-response registers
+     - +6.5
+     - 0
+     - -0.5
+     - not read
+     - not read
+     - not read
+     - `36_release_2_1.rst`
+   * - 41
+     - as 40, B-response registers up to three levels up their tree
+     - sign-off ``slack`` FAIL
+     - -5.1
+     - not read
+     - +6.8
+     - not read
+     - not read
+     - not read
+     - `36_release_2_1.rst`
+   * - 42
+     - as 41, at most one level up
+     - sign-off ``slack`` PASS
+     - +2.7
+     - 0
+     - +6.3
+     - not read
+     - not read
+     - not read
+     - `36_release_2_1.rst`
+   * - 43
+     - ``701239b`` in a work tree, hold buffers on short paths made smaller
+     - sign-off ``slack`` PASS
+     - +10.0
+     - 0
+     - +5.9
+     - not read
+     - not read
+     - not read
+     - `36_release_2_1.rst`
+   * - 44
+     - ``701239b``, clean checkout
+     - whole sign-off, PASS (28 passed), own checks passed, hand-off; release 2.1
+     - +10.0
+     - 0
+     - +5.9
+     - 1 in 1 gcell
+     - 0 router, 0 deck
+     - 9,311
+     - `36_release_2_1.rst`

@@ -18,16 +18,16 @@ xfb,wire_length_um,700270
 xfb_1200,bench_cycles_per_triangle,12
 xfb_1200,bench_single_stream_cycles_per_triangle,6
 xfb_1200,bench_write_latency_cycles,11
-xfb_1200,cell_area_um2,9207.82
+xfb_1200,cell_area_um2,9311.31
 xfb_1200,core_area_um2,36252.2
 xfb_1200,die_area_um2,37102.7
-xfb_1200,excepted_endpoints,793
+xfb_1200,excepted_endpoints,785
 xfb_1200,exceptions,23
-xfb_1200,hold_slack_ns,0.003318
+xfb_1200,hold_slack_ns,0.005859
 xfb_1200,max_delays_ns,0.833
 xfb_1200,period_ns,0.833
-xfb_1200,power_mw,32.9656
-xfb_1200,setup_slack_ns,0.01511
+xfb_1200,power_mw,33.0966
+xfb_1200,setup_slack_ns,0.010049
 xfb_1200,synth_cells,41055
-xfb_1200,timed_endpoints,156437
-xfb_1200,wire_length_um,679687
+xfb_1200,timed_endpoints,156435
+xfb_1200,wire_length_um,685053
