@@ -160,6 +160,16 @@ passing, and the workload's power at TT 33.10 mW (27.57 pJ a core cycle, release
 32.97 mW). ``make handoff`` wrote its 17 files. CI (``.ci/run`` with an empty home
 folder) passed its five steps on a clean checkout of the same commit.
 
+Run 45: the release run
+-----------------------
+
+Commit ``cd2cec6`` adds run 44's ``runs/signoff.csv`` and the records to ``701239b``. In
+run 44's checkout, brought to that commit with its build folder kept, ``signoff run
+signoff/xfb_1200.toml --release`` passed in 16 minutes::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS xfb_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 .. image:: images/final.png
 
 What failed or went unchecked

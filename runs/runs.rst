@@ -460,3 +460,13 @@ area without taps and fill.
      - 0 router, 0 deck
      - 9,311
      - `36_release_2_1.rst`
+   * - 45
+     - ``cd2cec6``, run 44's checkout
+     - release run (``--release``), PASS (29 passed, record 18 of 18)
+     - +10.0
+     - 0
+     - +5.9
+     - as 44
+     - as 44
+     - 9,311
+     - `36_release_2_1.rst`

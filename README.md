@@ -21,13 +21,13 @@ stripes holds its stream's partial-primitive buffer above its vertex cache.
 
 ## Status
 
-Release 2.1's layout, commit `701239b`, passed the whole sign-off from a clean checkout
-with an empty build folder (run 44): SIGNOFF PASS with 28 checks passed, its own checks
-exit 0 with every release target met, and `make handoff` wrote its 17 files. Every
-target of the block is met, the chains within 5% among them, which release 2.0 missed.
-The figures below are run 44's. This commit adds its records; the release run on it
-(`signoff run signoff/xfb_1200.toml --release`, run 45) had not finished when it was
-written.
+Release 2.1 (commit `cd2cec6`, layout commit `701239b`) is signed off. A clean checkout
+of `701239b` with an empty build folder passed the whole sign-off (run 44): SIGNOFF PASS
+with 28 checks passed, its own checks exit 0 with every release target met, and
+`make handoff` wrote its 17 files. The release run on `cd2cec6`
+(`signoff run signoff/xfb_1200.toml --release`, run 45) gave SIGNOFF PASS with 29 checks
+passed, the record check 18 of 18. Every target of the block is met, the chains within
+5% among them, which release 2.0 missed. The figures below are run 44's.
 
 | figure | target | release 2.0 (run 23) | release 2.1 (run 44) | where |
 |---|---|---|---|---|
@@ -70,7 +70,7 @@ written.
 | 1.1 | `f53f9ad` | 1.0 GHz | 11 |
 | 1.2 | `b63b5ae` | 1.0 GHz | 15 |
 | 2.0 | `72a0040` | 1.2 GHz | 23 |
-| 2.1 | this commit's records of `701239b` | 1.2 GHz | 44; release run 45 not finished at this commit |
+| 2.1 | `cd2cec6` | 1.2 GHz | 44, release run 45 |
 
 ## Using the repository
 
