@@ -371,7 +371,8 @@ ignored on the others.
      - a new strip begins with this vertex (restart)
 
 The first kept vertex after a core reset, and the first after ``CTRL.ENABLE`` changes
-from 0 to 1, always begins a new strip, whatever its sideband says.
+from 0 to 1 (the first vertex to close after the change, also one partly received at
+it), always begins a new strip, whatever its sideband says.
 
 The patch sequence number counts the kept vertices whose first beat has
 ``vin_patch_start`` high, from 0 at core reset and modulo 2^32. A vertex belongs to the
@@ -427,7 +428,8 @@ Link errors
      - The vertex closes at that beat and is kept. The beats that follow, up to and
        including the next beat with ``vin_vertex_end``, are accepted and discarded.
 
-Each error increments ``LINK_ERROR_COUNT`` once and sets ``STATUS.LINK_ERROR``. The
+Each error increments ``LINK_ERROR_COUNT`` once and sets ``STATUS.LINK_ERROR``. An
+error counts in the cycle after its beat transfers. The
 discarded beats of a long vertex count no further error, and their sideband is
 ignored. A forced restart (after reset or enable) passes to the next kept vertex when
 the vertex it would apply to is dropped.
@@ -511,7 +513,8 @@ Bursts
 Ordering
 --------
 
-- The bursts of one stream are issued in increasing address order and never overlap.
+- The bursts of one stream are issued in the order of their offsets (addresses wrap
+  at 2^48) and never overlap.
   The order between streams is free.
 - W beats follow the order of their AW, as AXI4 requires.
 - ``axi_awvalid`` and the first ``axi_wvalid`` of a burst rise in the same cycle. The
@@ -578,8 +581,9 @@ both periods.
      - 12
      - 11 (run ``latency``)
    * - cycles per triangle, one stream
-     - As the first figure, with one stream enabled, one-beat vertices and every
-       response 16 cycles after its AW handshake.
+     - As the first figure, but from 320 cycles after the link is first held back,
+       with one stream enabled, one-beat vertices and every response 16 cycles after
+       its AW handshake.
      - 6.0 (goal)
      - 6.000 (run ``single_stream``)
 
@@ -621,10 +625,9 @@ AW handshake, so in nanoseconds they shrink with the core period.
      - 16.7 ns
      - 20 ns
 
-The four-stream bound rests on full 128-byte bursts, which a saturated stream issues.
-One stream writes a triangle in six cycles and its W channel is idle half of the time,
-so most of its bursts carry one or two beats and its eight places cover a much shorter
-time. Later responses slow the block down and are not an error. A crossbar that still
+The four-stream bound rests on full 128-byte bursts, which four saturated streams
+issue. One stream issues mostly bursts of two beats at any response time, and its
+eight places cover a much shorter time. Later responses slow the block down and are not an error. A crossbar that still
 answers in 124 ns takes 149 cycles at 1.2 GHz, the last row of the table below.
 
 With every response held at a fixed time after its AW handshake, the rates measured at
@@ -871,7 +874,7 @@ An access ends with ERROR, and has no effect, when any of these holds:
 - it writes ``CTRL`` with ``ENABLE`` 1 and ``STREAM_EN`` 0;
 - the core domain is in reset, as section `Resets`_ defines.
 
-A write to ``STATUS`` is never an error.
+A word write to ``STATUS`` is never an error while the core domain is out of reset.
 
 Collisions
 ==========
@@ -968,7 +971,9 @@ What each reset does
      - the AHB front end and the SRAM contents, which are never read before they
        are written again
      - ``vin_ready``, ``axi_awvalid``, ``axi_wvalid``, ``axi_bready`` and the BIST
-       outputs low, and AHB accesses end with ERROR
+       outputs low, and AHB accesses end with ERROR. Counting ``core_clk`` edges from
+       the first at which ``core_rst_n`` is sampled low, these ports are low from
+       edge 4.
    * - ``fabric_rst_n``
      - the request and response state of the AHB front end
      - all configuration, counters and core state, the traffic on both links, and
@@ -1101,8 +1106,8 @@ AHB around a core reset
 
 The front end sees the core reset through a synchronizer. An access whose address
 phase comes at the fifth ``fabric_clk`` edge after ``core_rst_n`` falls, or later while
-it is still low, ends with ERROR. An access in progress when ``core_rst_n`` falls ends
-with OKAY or with ERROR. Either way it is never performed after the reset, and the
+it is still low, ends with ERROR. An access in progress when ``core_rst_n`` falls, or
+whose address phase comes before the fifth edge, ends with OKAY or with ERROR. Either way it is never performed after the reset, and the
 registers hold their reset values once the reset has ended.
 
 Memory BIST
@@ -1123,9 +1128,9 @@ The start clears ``bist_done``, ``bist_fail`` and ``bist_fail_map``.
 
 The run tests the macros one at a time in the order of their numbers, with March C-
 on a solid (all zeros) and then a checkerboard background. ``bist_done`` rises within
-16,384 ``core_clk`` cycles of the start. In the testbench it rises 11,530 cycles after
-``bist_start`` rises, one cycle later than the 11,529 of release 1.x, because the
-collars of release 2.0 flag a mismatch a cycle after the compare. ``bist_fail_map[i]``
+16,384 ``core_clk`` cycles of the start. In the testbench it takes 11,530 ``core_clk``
+edges from the edge after which ``bist_start`` rises to the first edge that samples
+``bist_done`` high. ``bist_fail_map[i]``
 is set when macro i failed any compare, and ``bist_fail`` is the OR of the map. The
 three outputs are registered and static once ``bist_done`` is high, until the next
 start or a core reset, and they are readable in ``STATUS``.
