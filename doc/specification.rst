@@ -47,6 +47,15 @@ vertex, any other head beat), and the beat at the port only selects among them. 
 vertex input also checks the link protocol and drops or trims malformed vertices
 (*Bunbury-XFB interface*, section Link errors).
 
+A first beat that finds no free slot waits in the skid buffer. Its vertex may already
+have closed on the port (one stream enabled, or a short vertex), so the close, the link
+error and ``STATUS.VERTEX_OPEN`` are taken from the transfer at the port, and the
+vertex enters the ring only when the beat leaves the buffer. The vertex input also
+holds the forced restart. It is set after a core reset and when ``CTRL.ENABLE`` rises,
+and cleared by the next vertex that closes on the port. A vertex that closes into the
+skid buffer stores its restart beside the beat, so a rise of ``ENABLE`` while it waits
+passes to the vertex after it.
+
 Descriptor queue
 ----------------
 
@@ -59,8 +68,8 @@ the vertex's slot, its kind and the patch sequence number. There are two kinds:
 - join: a new patch begins without ``vin_restart``, so the strip carries on across
   the patch boundary.
 
-The first vertex after a core reset, and the first after ``CTRL.ENABLE`` is set,
-always opens a restart record.
+The first vertex to close after a core reset, and the first after ``CTRL.ENABLE`` is
+set, always opens a restart record.
 
 The queue is 64 records deep in two ``fakeram_32x46`` banks, even records in one bank
 and odd records in the other. The next two records are prefetched into head and next

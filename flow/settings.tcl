@@ -33,7 +33,7 @@ set vin_data_delay_cell HB2xp67_ASAP7_75t_R
 set port_region_fill 0.4
 set port_region_least_rows 4
 set lane_register_pattern {^u_write_path\.g_lane\[(\d+)\]\.u_combine_lane\.wdata\[}
-set control_register_pattern {^u_write_path\.(u_write_arbiter\.(select_|grant|round_robin|axi_|aw_|response_|outstanding)|g_group\[\d\]\.(loaded|held|entry_choice|beat_choice))|^u_vertex_input\.(ready|skid_valid|skid_select|receiving|discarding|skid_end|skid_restart|skid_patch_start|stream|first_restart|first_patch_start|beat_valid|beat_stream|vertex_close|link_error)}
+set control_register_pattern {^u_write_path\.(u_write_arbiter\.(select_|grant|round_robin|axi_|aw_|response_|outstanding)|g_group\[\d\]\.(loaded|held|entry_choice|beat_choice))|^u_vertex_input\.(ready|skid_valid|skid_select|receiving|discarding|skid_end|skid_restart|skid_patch_start|skid_forced|port_closed|stream|first_restart|first_patch_start|beat_valid|beat_stream|vertex_close|link_error)}
 set ready_gate_net_pattern {^u_write_path\.u_write_arbiter\.(w_open|aw_open|load|hold)\[\d+\]$}
 set ready_ports {axi_awready axi_wready vin_valid}
 set ready_input_buffer BUFx6f_ASAP7_75t_L

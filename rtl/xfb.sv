@@ -104,6 +104,7 @@ module xfb
   logic [3:0][31:0]    cfg_rdata;
   logic                idle;
   logic                vertex_open;
+  logic                link_busy;
   logic                link_error;
   logic [31:0]         patch_sequence;
 
@@ -255,6 +256,7 @@ module xfb
     .vertex_close_restart     (vertex_close_restart),
     .vertex_close_patch_start (vertex_close_patch_start),
     .vertex_open              (vertex_open),
+    .link_busy                (link_busy),
     .link_error               (link_error)
   );
 
@@ -262,7 +264,6 @@ module xfb
     .clk                      (clk_group[1]),
     .rst_n                    (core_reset_n),
     .scan_en                  (scan_en),
-    .enable                   (enable),
     .stream_enable            (stream_enable),
     .vertex_close             (vertex_close),
     .vertex_close_restart     (vertex_close_restart),
@@ -400,7 +401,7 @@ module xfb
   assign axi_awlock = 1'b0;
   assign axi_wstrb = '1;
 
-  assign idle = tracker_idle & ~vertex_open & (&splitter_idle) & (&ppb_idle) & write_idle;
+  assign idle = tracker_idle & ~link_busy & (&splitter_idle) & (&ppb_idle) & write_idle;
 
   // scan chains are stitched by the layout flow
   assign scan_out = '0;

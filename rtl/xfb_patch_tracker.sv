@@ -4,7 +4,6 @@ module xfb_patch_tracker
   input  logic          clk,
   input  logic          rst_n,
   input  logic          scan_en,
-  input  logic          enable,
   input  logic [3:0]    stream_enable,
 
   input  logic          vertex_close,
@@ -48,31 +47,15 @@ module xfb_patch_tracker
     return count;
   endfunction
 
-  // forced restart after reset and after ENABLE rises
-  logic enable_previous;
-  logic restart_pending;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      enable_previous <= 1'b0;
-      restart_pending <= 1'b1;
-    end else begin
-      enable_previous <= enable;
-      restart_pending <= (enable & ~enable_previous) | (restart_pending & ~vertex_close);
-    end
-  end
-
   // record of the closing vertex
   logic [31:0] patch_number;
   logic [31:0] patch_number_next;
-  logic        close_restart;
   logic        opens_record;
   record_t     push_record;
 
-  assign close_restart = vertex_close_restart | restart_pending;
-  assign opens_record = vertex_close & (close_restart | vertex_close_patch_start);
+  assign opens_record = vertex_close & (vertex_close_restart | vertex_close_patch_start);
   assign push_record.patch = vertex_close_patch_start ? patch_number_next : patch_number;
-  assign push_record.restart = close_restart;
+  assign push_record.restart = vertex_close_restart;
   assign push_record.slot = write_slot;
 
   // the increment is kept off the push path

@@ -26,6 +26,7 @@ module xfb_vertex_input
   output logic         vertex_close_restart,
   output logic         vertex_close_patch_start,
   output logic         vertex_open,
+  output logic         link_busy,
   output logic         link_error
 );
 
@@ -49,6 +50,7 @@ module xfb_vertex_input
   logic       skid_end;
   logic       skid_restart;
   logic       skid_patch_start;
+  logic       skid_forced;
   logic       receiving;
   logic       discarding;
   logic [1:0] stream;
@@ -105,7 +107,6 @@ module xfb_vertex_input
   logic go;
   logic take;
   logic closing;
-  logic short_vertex;
   logic long_vertex;
   logic receiving_next;
   logic discarding_next;
@@ -125,7 +126,6 @@ module xfb_vertex_input
   assign go = head_valid & go_any;
   assign take = head_valid & take_any;
   assign closing = head_valid & close_any;
-  assign short_vertex = take & head_end & ~last_beat;
   assign long_vertex = closing & ~head_end;
 
   assign receiving_next = take ? (~head_end & ~last_beat) : receiving;
@@ -133,6 +133,36 @@ module xfb_vertex_input
   assign skid_next = head_valid & ~go;
   assign skid_load = accept & ~go;
   assign input_load = head_valid & ~discarding;
+
+  // a vertex closes, and its beat is in error, when the beat transfers on the port,
+  // also if it then waits in the skid buffer
+  logic port_close;
+  logic port_error;
+
+  assign port_close = accept & ~discarding & last_beat;
+  assign port_error = accept & ~discarding & (head_end ^ last_beat);
+
+  // forced restart after reset and after ENABLE rises
+  // A vertex that closed into the skid buffer keeps the restart it met there, so that an
+  // ENABLE rise while it waits passes to the vertex after it.
+  logic enable_previous;
+  logic restart_pending;
+  logic port_closed;
+  logic restart_next;
+
+  assign restart_next = (enable & ~enable_previous) | (restart_pending & ~port_closed);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable_previous <= 1'b0;
+      restart_pending <= 1'b1;
+      port_closed <= 1'b0;
+    end else begin
+      enable_previous <= enable;
+      restart_pending <= restart_next;
+      port_closed <= port_close;
+    end
+  end
 
   // vin_ready's next value for no head beat, a last head beat and any other head beat,
   // so that the beat from the port only selects among them
@@ -169,6 +199,7 @@ module xfb_vertex_input
       skid_end <= vin_vertex_end;
       skid_restart <= vin_restart;
       skid_patch_start <= vin_patch_start;
+      skid_forced <= restart_next;
     end
   end
 
@@ -194,20 +225,22 @@ module xfb_vertex_input
     end else begin
       beat_valid <= take;
       vertex_close <= closing;
-      link_error <= short_vertex | long_vertex;
+      link_error <= port_error;
       if (take) begin
         beat_stream <= head_stream;
       end
 
       // read only beside vertex_close, so they load in every cycle and not on the late closing
-      vertex_close_restart <= receiving ? first_restart : head_restart;
+      vertex_close_restart <= (receiving ? first_restart : head_restart)
+                              | (skid_valid ? skid_forced : restart_next);
       vertex_close_patch_start <= receiving ? first_patch_start : head_patch_start;
     end
   end
 
   assign vin_ready = ready;
   assign beat_slot = write_slot;
-  assign vertex_open = receiving | skid_valid;
+  assign vertex_open = receiving | (skid_valid & ~skid_end & ~last_beat);
+  assign link_busy = receiving | skid_valid;
 
   // byte lanes, each clocked by the group of its stripe
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane

@@ -94,7 +94,7 @@ sim: $(BENCH_LAUNCHER)
 check-faults-bench: $(BENCH_LAUNCHER)
 	@tests/bench_faults.sh $(BENCH_LAUNCHER) tests/cases/bench_faults.txt $(BENCH_BUILD)/faults 1
 
-check-faults: check-faults-bench check-faults-tracker
+check-faults: check-faults-bench check-faults-tracker check-faults-skid
 
 # random starts and the tracker assertions
 include tests/random_start.mk
@@ -102,3 +102,4 @@ include tests/idle_status.mk
 include tests/bench_correction.mk
 include tests/response.mk
 include tests/mutants.mk
+include tests/skid.mk

@@ -3,16 +3,16 @@
 # writes a copy of the top level whose idle term carries FAULT
 import sys
 
-IDLE = "  assign idle = tracker_idle & ~vertex_open & (&splitter_idle) & (&ppb_idle) & write_idle;\n"
+IDLE = "  assign idle = tracker_idle & ~link_busy & (&splitter_idle) & (&ppb_idle) & write_idle;\n"
 
 FAULTS = {
     # idle while bursts and write responses are outstanding
-    "without_writes": "  assign idle = tracker_idle & ~vertex_open & (&splitter_idle) & (&ppb_idle);\n",
+    "without_writes": "  assign idle = tracker_idle & ~link_busy & (&splitter_idle) & (&ppb_idle);\n",
     # idle only after 20 idle cycles in a row, so it is set late
     "late": """  logic [19:0] idle_history;
 
   always_ff @(posedge clk_group[3])
-    idle_history <= {idle_history[18:0], tracker_idle & ~vertex_open & (&splitter_idle) & (&ppb_idle) & write_idle};
+    idle_history <= {idle_history[18:0], tracker_idle & ~link_busy & (&splitter_idle) & (&ppb_idle) & write_idle};
 
   assign idle = &idle_history;
 """,
