@@ -1048,9 +1048,13 @@ repair (*run record 36*, runs 38 to 43):
   out 39 cells.
 - The B-response registers (``response_done`` and ``response_error``), which take
   ``axi_bvalid``, ``axi_bid`` and ``axi_bresp`` through a short decode, lose the hold
-  buffers on their D paths, and each hangs its clock pin on its leaf net or the net
-  above it, whichever gives the more setup once hold is padded to the margin, counting
-  about 2.3 ps of setup at SS for each picosecond of hold at FF. Nine buffers below
+  buffers on their D paths, and each hangs its clock pin on its leaf net, on one of the
+  two nets above it or on a buffer of its own from one of them, whichever gives the most
+  setup once hold is padded to the margin, counting about 2.3 ps of setup at SS for each
+  picosecond of hold at FF. A choice must keep the register within 37.65 ps of the mean
+  clock arrival of the ``core_clk`` port registers (the W register bytes aside) in
+  ``func`` at SS and FF, the sign-off's port skew bound of 41.65 ps less 4 ps for its
+  extraction. Nine buffers below
   their group's mux they arrived 38 ps after the port reference at FF, and the padding
   of the decode left them setup +6.5 ps and hold -0.5 ps (run 40).
 - After the hold repair, each hold buffer on a path short of the setup margin takes the
@@ -1924,9 +1928,9 @@ on the main outline:
   most setup among those that reach the margin without leaving setup under its own
   margin.
 - A register that no such cell brings to the margin buys its hold with its clock: its
-  clock pin is tried on its leaf net, on the net above it and on a buffer of its own from
-  that net, each trial padded at D to the margin, and the trial with the most setup is
-  kept.
+  clock pin is tried on its leaf net, on the two nets above it and on a buffer of its own
+  from either, each trial padded at D to the margin, and the trial with the most setup
+  within the same port skew bound is kept.
 
 The B-response registers' choice itself stays priced, at 2.3 ps of setup a picosecond of
 hold still to be padded. A choice made on slack measured after padding each trial read

@@ -133,7 +133,7 @@ set_dont_touch [get_cells $clock_muxes]
 # group skew limit of the group's earliest and latest other flop in shift, at SS and at FF.
 # The limit is 80 ps less a margin for the sign-off's extraction.
 set group_skew_limit 76.0
-proc shift_arrival {pin scene} {
+proc clock_arrival {pin scene} {
     with_output_to_variable text { report_arrival -scene $scene -digits 2 $pin }
     if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} { error "clock: no arrival at [get_full_name $pin]" }
     return $late
@@ -149,7 +149,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[dict exists $moved_flops [get_full_name $pin]]} continue
     set group [clock_group $inst]
     foreach scene {shift_slow shift_fast} {
-        set arrival [shift_arrival $pin $scene]
+        set arrival [clock_arrival $pin $scene]
         if {[dict exists $group_extremes $group $scene]} {
             lassign [dict get $group_extremes $group $scene] earliest latest
             set arrival [list [expr {min($earliest, $arrival)}] [expr {max($latest, $arrival)}]]
@@ -169,9 +169,46 @@ proc skew_fits {pins} {
         set group [clock_group [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]]
         foreach scene {shift_slow shift_fast} {
             lassign [dict get $::group_extremes $group $scene] earliest latest
-            set arrival [shift_arrival $pin $scene]
+            set arrival [clock_arrival $pin $scene]
             if {$arrival - $earliest > $::group_skew_limit || $latest - $arrival > $::group_skew_limit} { return 0 }
         }
+    }
+    return 1
+}
+
+# The sign-off holds the clock of every core_clk port register, the W register bytes aside,
+# within 5% of the period of their mean arrival in func. The ports' own registers are found
+# from the data ports, and a register that the choices below hang up the tree must stay
+# within that bound less a margin for the sign-off's extraction, at SS and at FF.
+set port_skew_limit [expr {0.05 * [get_property [get_clocks core_clk] period] - 4.0}]
+if {$port_skew_limit <= 0.0 || $port_skew_limit > 100.0} { error "clock: port skew bound of $port_skew_limit ps" }
+puts [format "clock: port registers held within %.2f ps of their mean" $port_skew_limit]
+set port_registers [dict create]
+foreach path [find_timing_paths -from [get_ports {vin_valid vin_data* vin_patch_start vin_restart vin_vertex_end axi_awready axi_wready axi_bvalid axi_bid* axi_bresp*}] \
+        -path_delay max -corner func_slow -group_path_count 5000 -endpoint_path_count 1] {
+    set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+    if {[llength $cell] && [get_property $cell is_sequential]} { dict set port_registers [get_full_name $cell] 1 }
+}
+foreach path [find_timing_paths -to [get_ports {vin_ready axi_awvalid axi_awid* axi_awaddr* axi_awlen* axi_awsize* axi_awburst* axi_awlock axi_awcache* axi_awprot* axi_awqos* axi_wvalid axi_wdata* axi_wstrb* axi_wlast axi_bready}] \
+        -path_delay max -corner func_slow -group_path_count 5000 -endpoint_path_count 50] {
+    set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+    if {[llength $cell] && [get_property $cell is_sequential]} { dict set port_registers [get_full_name $cell] 1 }
+}
+set port_clock_means [dict create]
+foreach scene {func_slow func_fast} {
+    set total 0.0
+    set count 0
+    foreach name [dict keys $port_registers] {
+        if {[regexp $lane_register_pattern $name]} continue
+        set total [expr {$total + [clock_arrival [get_pins "[get_name [get_cells $name]]/CLK"] $scene]}]
+        incr count
+    }
+    dict set port_clock_means $scene [expr {$total / $count}]
+    puts [format "clock: %d port registers, mean arrival %.1f ps in %s" $count [dict get $port_clock_means $scene] $scene]
+}
+proc port_skew_fits {pin} {
+    dict for {scene mean} $::port_clock_means {
+        if {abs([clock_arrival $pin $scene] - $mean) > $::port_skew_limit} { return 0 }
     }
     return 1
 }
@@ -290,7 +327,7 @@ for {set group 0} {$group < 4} {incr group} {
     # the earliest and the latest byte in shift at SS stand for the group's bytes
     set byte_clocks [lsort -real -index 1 [lmap pin [group_bytes $group] {
         set clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "name == CLK"]
-        list $clock_pin [shift_arrival $clock_pin shift_slow]
+        list $clock_pin [clock_arrival $clock_pin shift_slow]
     }]]
     set byte_ends [list [lindex $byte_clocks 0 0] [lindex $byte_clocks end 0]]
     set score [write_score $group]
@@ -428,9 +465,10 @@ puts "hold: [dict size $padding] hold buffers and [dict size $input_buffers] inp
 # and their window between setup at SS and hold at FF is the narrowest of the ports': the
 # deep leaves of the arbiter's group tree put them late at FF, where hold repair pads the
 # decode, and the padding costs about twice as much at SS. With the hold buffers on its D
-# path taken out, each register's clock pin is hung on its leaf net or the net above it,
-# whichever gives the more setup once hold is padded to the margin (at about 2.3 ps of
-# setup for each picosecond of hold); the hold repair below pads it again.
+# path taken out, each register's clock pin is hung on its leaf net, on the net above it or
+# on a buffer of its own from that net, whichever gives the most setup once hold is padded
+# to the margin (at about 2.3 ps of setup for each picosecond of hold) and keeps the port
+# skew; the hold repair below pads it again.
 proc response_score {d_pin} {
     lassign [flop_slacks $d_pin] setup hold
     list [expr {$setup - 2.3 * max(0.0, $::eco_hold_margin - $hold)}] $setup $hold
@@ -458,11 +496,13 @@ proc padding_out {d_pin} {
 
 # a clock pin's leaf net and the net above it
 proc clock_ways {clock_iterm} {
-    set leaf [$clock_iterm getNet]
-    set ways [list $leaf]
-    set driver [$leaf getFirstOutput]
-    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        lappend ways [[[$driver getInst] findITerm A] getNet]
+    set net [$clock_iterm getNet]
+    set ways [list $net]
+    for {set level 0} {$level < 2} {incr level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+        lappend ways $net
     }
     return $ways
 }
@@ -476,22 +516,34 @@ foreach name [dict keys $response_flops] {
     set clock_iterm [$inst findITerm CLK]
     set leaf [$clock_iterm getNet]
     set ways [clock_ways $clock_iterm]
+    set clock_pin [get_pins "[get_name [get_cells $name]]/CLK"]
     set before [response_score $d_pin]
-    set best [list [lindex $before 0] $leaf]
+    set best [list [lindex $before 0] $leaf {}]
     foreach net [lrange $ways 1 end] {
-        $clock_iterm disconnect
-        $clock_iterm connect $net
-        set score [response_score $d_pin]
-        if {[lindex $score 0] > [lindex $best 0] + 1.0 && [skew_fits [get_pins "[get_name [get_cells $name]]/CLK"]]} {
-            set best [list [lindex $score 0] $net]
+        foreach tap [concat {{}} $clock_pad_cells] {
+            $clock_iterm disconnect
+            $clock_iterm connect $net
+            if {$tap ne ""} {
+                set buffer [get_name [insert_buffer -buffer_cell $tap -load_pins $clock_pin -buffer_name response_clock \
+                    -net_name response_clock]]
+            }
+            set score [response_score $d_pin]
+            if {[lindex $score 0] > [lindex $best 0] + 1.0 && [skew_fits $clock_pin] && [port_skew_fits $clock_pin]} {
+                set best [list [lindex $score 0] $net $tap]
+            }
+            if {$tap ne ""} { unbuffer $buffer }
         }
     }
+    lassign $best score net tap
     $clock_iterm disconnect
-    $clock_iterm connect [lindex $best 1]
+    $clock_iterm connect $net
+    if {$tap ne ""} {
+        insert_buffer -buffer_cell $tap -load_pins $clock_pin -buffer_name response_clock -net_name response_clock
+    }
     set after [response_score $d_pin]
-    puts [format "clock: %s on %s (%d up) after %d hold buffers out: setup %.1f to %.1f ps, hold %.1f to %.1f ps" $name \
-        [[lindex $best 1] getName] [lsearch $ways [lindex $best 1]] $taken_out [lindex $before 1] [lindex $after 1] \
-        [lindex $before 2] [lindex $after 2]]
+    puts [format "clock: %s on %s (%d up)%s after %d hold buffers out: setup %.1f to %.1f ps, hold %.1f to %.1f ps" $name \
+        [$net getName] [lsearch $ways $net] [expr {$tap eq "" ? "" : " through $tap"}] $taken_out [lindex $before 1] \
+        [lindex $after 1] [lindex $before 2] [lindex $after 2]]
 }
 
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
@@ -544,7 +596,7 @@ proc hang_clock {name} {
                     -net_name hang_clock]]
             }
             lassign [response_trial $d_pin] key pad setup hold
-            if {(![llength $best] || $key > [lindex $best 0] + 0.5) && [skew_fits $clock_pin]} {
+            if {(![llength $best] || $key > [lindex $best 0] + 0.5) && [skew_fits $clock_pin] && [port_skew_fits $clock_pin]} {
                 set best [list $key $net $tap $pad $setup $hold]
             }
             if {$tap ne ""} { unbuffer $buffer }
