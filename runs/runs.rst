@@ -750,3 +750,53 @@ area without taps and fill.
      - as 71
      - 9,248
      - `70_release_2_2_again.rst`
+   * - 74
+     - ``43be9ca``, work tree, main
+     - whole sign-off, FAIL (27 passed, clocks: port skew 47.9 ps of 41.65 on six B-response registers)
+     - +5.1
+     - 0
+     - +8.6
+     - 1 in 1 gcell
+     - 0 router, 0 deck
+     - 9,271
+     - `74_skid_buffer_mend.rst`
+   * - 75
+     - ``43be9ca``, work tree, narrow
+     - ``--only slack,clocks``, stopped after ``slack`` failed
+     - -6.6
+     - -35.1
+     - not read
+     - 1 in 1 gcell
+     - not run
+     - not read
+     - `74_skid_buffer_mend.rst`
+   * - 76
+     - ECO trials on the routed databases of runs 74 and 75
+     - the ECO stage alone, flow's extraction
+     - -4.5 to +9.9
+     - not read
+     - not read
+     - as 74, 75
+     - not run
+     - not read
+     - `74_skid_buffer_mend.rst`
+   * - 77
+     - ``b1fd50e``, work tree, main
+     - whole sign-off, PASS (28 passed), own checks exit 0, release targets 5 of 7 (setup open)
+     - +4.5
+     - 0
+     - +10.1
+     - 1 in 1 gcell
+     - 0 router, 0 deck
+     - 9,272
+     - `74_skid_buffer_mend.rst`
+   * - 78
+     - ``b1fd50e``, work tree, narrow
+     - whole sign-off, FAIL (26 passed; slack, clocks: port skew 44.7 ps of 41.65), own checks exit 0, release targets 5 of 7 (setup open)
+     - -16.0
+     - -140.2
+     - +7.0
+     - 1 in 1 gcell
+     - 0 router, 0 deck
+     - 9,220
+     - `74_skid_buffer_mend.rst`

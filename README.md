@@ -13,73 +13,89 @@ rebuild from their own commits.
 
 ![layout](runs/images/final.png)
 
-The picture is the main outline's final layout of run 43 (`make picture`), which runs 44,
-57 and 70 rebuilt unchanged from clean checkouts, drawn without the supply straps on M8
-and M9. The north band holds the input register, the write-combining lanes, the port
-registers in their regions and the pins of the vertex link and the AXI channel; below it
-each of the four stripes holds its stream's partial-primitive buffer above its vertex
-cache. Release 2.2 adds a narrow derivative of the same block, 215.406 by 172.26 um
-(1.25:1) in place of 243.648 by 152.28 um (1.6:1), built by the same scripts with
-`OUTLINE=narrow` ([its layout](runs/images/narrow_final.png), drawn from run 53, whose
-placement and routed database runs 65 and 71 keep).
+The picture is the main outline's final layout of run 77 (`make picture`), drawn without
+the supply straps on M8 and M9. The north band holds the input register, the
+write-combining lanes, the port registers in their regions and the pins of the vertex
+link and the AXI channel; below it each of the four stripes holds its stream's
+partial-primitive buffer above its vertex cache. The narrow derivative of the same block,
+215.406 by 172.26 um (1.25:1) in place of 243.648 by 152.28 um (1.6:1), is built by the
+same scripts with `OUTLINE=narrow` ([its layout](runs/images/narrow_final.png), run 78).
 
 ## Status
 
-Release 2.2 adds the narrow derivative and keeps release 2.1's main outline. Clean
-checkouts of `7cbf25e` with empty build folders gave SIGNOFF PASS with 28 checks passed,
-own checks exit 0 and every release target met for both outlines: run 70 for the main
-outline, whose final DEF is run 44's byte for byte, and run 71 for the narrow one, whose
-figures equal run 65's. Runs 46 to 69 were made on commits that are not in this history;
-the same files were committed again from `fa87e67` (*run record 70*). The release runs on
-the release commit `d1f2ea5` (`signoff run ... --release`) gave SIGNOFF PASS with 29 checks
-passed, the record check 18 of 18 for the main outline (run 72) and 19 of 19 for the
-narrow one (run 73), and CI passed on it. Figures below are from runs 70 and 71; this
-README is one commit after the release commit, with records only.
+The head carries the mend of the vertex input (`43be9ca`): a vertex's close, its keep
+or drop and its link error are taken when its beat transfers on the port, also while the
+beat waits in the skid buffer, so the forced restart after an `ENABLE` rise, the link
+error count and `STATUS.VERTEX_OPEN` follow the port (*run record 74*). The RTL change
+needs new layouts of both outlines, made by the flow of `b1fd50e`, whose ECO stage now
+keeps the clock moves of the B-response registers within the port skew.
 
-| figure | target | main (release 2.1 layout, run 70) | narrow (run 71) | where |
+- **Main outline: signed off.** Run 77, `make signoff` on the work tree of `b1fd50e`,
+  whose build folder began empty at run 74 and was redone from the ECO stage on, gave
+  SIGNOFF PASS with 28 checks passed. The release
+  target of +10 ps of setup is missed at +4.5 ps, so the layout is not a release; the
+  miss is listed in `signoff/pending`.
+- **Narrow outline: not signed off.** Run 78 misses setup by 16 ps at SS on the
+  B-response and arbiter select registers, and the port skew by 3.1 ps on two B-response
+  registers; both are listed in `signoff/pending`. Release 2.2's narrow layout
+  (run 71, commit `d1f2ea5`) is the last one signed off, and it has the RTL without the
+  mend.
+
+CI (`.ci/run` with an empty HOME) passed its six steps on a clean clone of `b1fd50e`, in
+42 minutes beside run 78's sign-off. Figures below are from runs 77 and 78; this README is
+the commit after `b1fd50e`, with the records only.
+
+| figure | target | main (run 77) | narrow (run 78) | where |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS (28 passed) | PASS (28 passed) | `signoff run` |
-| setup at SS, func and bist | at least +10 ps | +10.0 ps | +12.0 ps | sign-off `slack` |
-| hold at FF, every mode | at least +5 ps | +5.9 ps func and bist, +9.6 shift and capture | +10.0 ps func, shift and bist, +6.4 ps capture | sign-off `slack` |
-| placed standard cells | at most 52,500 | 51,275 | 49,935 | `scripts/cell_parts.py` |
-| SLVT share | at most 25% | 4.9% (2,514) | 5.8% (2,879) | `scripts/count_vt.py` |
-| chains | 16, within 5% | 1,001 to 1,041 (4.0%) | 1,001 to 1,041 (4.0%) | `make scan-chains` |
-| shift-group skew | within 80 ps | 63.2 ps SS, 36.1 ps FF (group 2) | 79.7 ps SS, 42.2 ps FF (group 2) | `make shift-skew` |
-| static IR at 1.25 times, worst of 200 offsets | within 3% | functional 2.46 / 2.63%, shift 1.22 / 1.14%, worst BIST 2.84 / 2.65% (descriptor bank 0) | functional 2.45 / 2.53%, shift 1.08 / 1.22%, worst BIST 2.61 / 2.66% (descriptor bank 0) | `make ir-drop` |
-| sign-off IR on the workload | within 2.4% | 1.85 / 2.09%, feed check passed | 1.92 / 1.97%, feed check passed | sign-off `ir`, `make ir-feed-check` |
+| sign-off | SIGNOFF PASS | PASS (28 passed) | FAIL (26 passed; slack, clocks) | `signoff run` |
+| setup at SS, func and bist | at least +10 ps | +4.5 ps (missed) | -16.0 ps (missed) | sign-off `slack` |
+| hold at FF, every mode | at least +5 ps | +10.1 ps | +7.0 ps (capture) | sign-off `slack` |
+| port skew, core_clk | within 41.65 ps | 27.4 ps at SS | 44.7 ps at SS (missed) | sign-off `clocks` |
+| placed standard cells | at most 52,500 | 50,300 | 49,054 | `scripts/cell_parts.py` |
+| SLVT share | at most 25% | 5.9% (2,954) | 5.3% (2,586) | `scripts/count_vt.py` |
+| chains | 16, within 5% | 1,002 to 1,040 (3.8%) | 1,002 to 1,040 (3.8%) | `make scan-chains` |
+| shift-group skew | within 80 ps | 59.1 ps SS, 33.9 ps FF (group 2) | 59.7 ps SS, 36.6 ps FF (group 2) | `make shift-skew` |
+| static IR at 1.25 times, worst of 200 offsets | within 3% | functional 2.52 / 2.65%, shift 1.21 / 1.14%, worst BIST 2.83 / 2.65% (descriptor bank 0) | functional 2.39 / 2.52%, shift 1.08 / 1.22%, worst BIST 2.61 / 2.66% (descriptor bank 0) | `make ir-drop` |
+| sign-off IR on the workload | within 2.4% | 1.88 / 2.10%, feed check passed | 1.88 / 1.95%, feed check passed | sign-off `ir`, `make ir-feed-check` |
 | DRC, LVS, coverage, mutants | clean, bars | passed (mutants 93.3%, control 85%) | passed (mutants 93.3%, control 85%) | sign-off |
 | cycles per triangle, write latency, one stream | 12, 12, 6 | 12, 11, 6 | 12, 11, 6 (same RTL and bench) | sign-off `bench` |
-| workload power at TT | reported | 33.10 mW, 27.57 pJ a cycle | 33.15 mW, 27.62 pJ a cycle | sign-off `power` |
+| workload power at TT | reported | 32.98 mW | 33.13 mW | sign-off `power` |
 
 ## Open
 
+- Main outline: setup at SS is +4.5 ps against the +10 ps release target. The worst path
+  runs from `axi_awready` into a lane group's `held` flop, whose capture hold the ECO stage
+  raises to its 10 ps margin with a cell in front of D that costs about 23 ps of setup;
+  the group's `loaded` flop (+6.3 ps) and the B-response registers (+6.4 ps) follow. A
+  slower threshold flavour of the driving gates in place of that cell was tried on run
+  74's database and was not chosen over it (*run record 74*).
+- Narrow outline: setup at SS misses by 16 ps and the `core_clk` port skew reads 44.7 ps
+  of 41.65. Its B-response registers' clock leaves
+  arrive so late at FF that their hold is 30 to 60 ps short; one or two levels up the
+  tree would mend it but puts them up to 48 ps ahead of the port registers' mean, beyond
+  the 41.65 ps port skew, and padding the decode costs the setup. Two nets up, buffers of
+  their own and returning a hold buffer's loads were tried (*run record 74*).
 - The locked bench's `registers` run fails in the simulator at 0.833 ns and is listed in
   `signoff/pending`. Its idle window depends on the order in which two processes wake on
   one fabric edge, which the two simulators take differently. The correction,
   `tests/idle/registers_window.patch` (`make bench-correction`), passes in both at 0.833
   and 1.0 ns and fails both idle fault copies; it waits for the lock
   (*Bunbury-XFB design review*, section The narrow derivative).
-- Five mutants of the sign-off's draw survive the locked bench. Two are caught by the
-  project's own checks (`make check-mutants`), one cannot be reached, and two change no
-  port in runs that reach them (`make show-mutants-unseen`), which is shown by runs and
-  not proved (*run record 70*).
-- The narrow outline's group 2 shift skew is 79.7 ps at SS, 0.3 ps inside the 80 ps
-  target: the ECO stage bounds its choices at 76 ps on the routed database's wiring, and
-  the wiring laid again round the banks' straps moved the W lane registers' arrivals.
+- Five mutants of the sign-off's draw survive the locked bench, the same five as in
+  release 2.2. Two are caught by the project's own checks (`make check-mutants`), one
+  cannot be reached, and two change no port in runs that reach them
+  (`make show-mutants-unseen`), which is shown by runs and not proved (*run record 70*).
 - The ECO stage still chooses the B-response registers' clock net by a fixed price of
-  2.3 ps of setup a picosecond of hold: a choice on slack measured after padding read
-  well at the choice but lost up to 12 ps once the wiring was laid again (runs 48 to 52).
-  The W register delays are priced too. The main outline meets setup with 0.05 ps to spare.
-- The flow's timing and the sign-off's differ on the narrow outline's input paths, by about
-  25 ps in func at SS (run 61); a floorplan change that moves the placement can
-  therefore cost the sign-off's setup target unseen by the flow (runs 56 and 64).
-- Most hold buffers (2,039 of 4,055 in the main outline, 2,829 of 3,854 in the narrow one)
-  guard capture-mode paths between shift groups, set by the constraints' 20 ps allowance
-  between the scan clock ports; by the estimate of run 61, 3,065 and 2,466 of all hold
-  buffers are not needed at 0 ps, most of them for the repairs' 10 ps margin.
+  2.3 ps of setup a picosecond of hold, judged on wires that do not yet hold the new
+  branch. The W register delays are priced too.
+- The flow's timing and the sign-off's differ on the ready and B-channel input paths: the
+  sign-off reads the main outline's about 4 ps faster and the narrow outline's about
+  14 ps slower than the flow.
+- Most hold buffers guard capture-mode paths between shift groups, set by the
+  constraints' 20 ps allowance between the scan clock ports.
 - In both outlines the VDD rail of the row under the descriptor banks has no via up over
-  27 um, because the banks' grid halo stops the core's M5 straps 9 nm short of it; no
-  load has its worst drop there on the layouts kept (run 63 had, at 3.00%).
+  27 um, because the banks' grid halo stops the core's M5 straps 9 nm short of it
+  (release 2.2's layouts; not measured again on runs 77 and 78).
 
 ## Releases
 
@@ -99,6 +115,7 @@ README is one commit after the release commit, with records only.
 | `make test` | the CI test command: sign-off checks lock, design, bench, coverage and mutants |
 | `bash .ci/run` | everything CI runs |
 | `make sim` | the bench runs at core periods of 0.833 and 1.0 ns, with the locked `registers` run at 0.833 ns reported open |
+| `make sim-skid` | the vertex link's own testbench: a forced restart, link errors and `STATUS.VERTEX_OPEN` with a first beat waiting in the skid buffer, at both core periods (`make check-faults-skid` runs it on the RTL without the mend) |
 | `make bench-correction` | the locked bench with its correction, on a copy, in the simulator |
 | `make final` | synthesis to GDS and timing views, with the ECO stage on the routed database |
 | `make signoff` | the whole block from a clean checkout: layout, the whole sign-off run and the own checks |
