@@ -626,8 +626,9 @@ AW handshake, so in nanoseconds they shrink with the core period.
      - 20 ns
 
 The four-stream bound rests on full 128-byte bursts, which four saturated streams
-issue. One stream issues mostly bursts of two beats at any response time, and its
-eight places cover a much shorter time. Later responses slow the block down and are not an error. A crossbar that still
+issue. With fewer streams the bursts can be shorter (at the one-stream figure, one stream
+issues as many bursts of one beat as of two), so their eight places cover a much shorter
+time. Later responses slow the block down and are not an error. A crossbar that still
 answers in 124 ns takes 149 cycles at 1.2 GHz, the last row of the table below.
 
 With every response held at a fixed time after its AW handshake, the rates measured at
