@@ -931,7 +931,13 @@ the fabric tree against group 0's core tree. Release 2.0 reads at most 49.1 ps a
 run 44).
 
 The port budgets count from the mean arrival at the registers, and the chip balances
-its partners to the insertion delays in the integration notes. Release 1.2 padded each
+its partners to the insertion delays in the integration notes. In the flow the
+constraints hold that mean as the arrival at the one register nearest to it, chosen when
+they are read; read on a database without parasitics, that register sat 5 to 11 ps off
+the mean once the wires were extracted, and every port path moved by as much. Each stage
+after the clock tree therefore reads the constraints again once its wires are estimated
+or extracted, and the timing views and the hand-off constraints are written from the
+constraints read on the extracted wires. Release 1.2 padded each
 functional clock at its root to release 1.1's insertion delays. The insertion delays of
 release 2.0 are new, so the roots are no longer padded, and those of release 2.1 moved
 again with the new placement of the port registers. The integration notes give the
@@ -1060,6 +1066,27 @@ repair (*run record 36*, runs 38 to 43):
 - After the hold repair, each hold buffer on a path short of the setup margin takes the
   smallest cell of ``BUFx2``, ``HB1`` to ``HB4`` that keeps the worst hold through it,
   in every mode and at both corners, at the margin, since the repair pads in whole cells.
+
+The port registers of the port skew bound are those that the data ports reach or that
+drive them, without the W register bytes and without the vertex lanes' clock gates,
+which are no registers of the tree: 634 registers, the sign-off's count. A lane group's
+``loaded`` or ``held`` flop whose hold in ``capture`` falls short of the margin takes
+the pair of a flop size and flavour (``SDFHx1`` to ``SDFHx4``, LVT or RVT) and a cell in
+front of D or none that keeps the most setup among the pairs that reach the margin: the
+flop's own hold time moves by 1 to 5 ps from one size to another, where the least buffer
+costs some 20 ps of setup. A register that buys its hold with its clock also launches
+earlier, so the hold repair runs once more after such a move.
+
+The ECO stage makes its choices on the wires of the route before it and then lays the
+wiring anew, which moves the ready and B-channel paths by several picoseconds. A last
+stage on the routed database (``5_trim``) therefore gives each endpoint under 14 ps of
+setup in ``func`` or ``bist`` at SS, a round at a time, the faster flavour twin (RVT to
+LVT, LVT to SLVT) of the one cell on its worst path that gains it the most, where the
+worst hold that the cell takes part in stays at the 10 ps margin or, where it was below,
+does not fall. A flavour twin has the same footprint and pins, so the wiring stays as it
+is and the extraction of the stage is the layout's. A port register that the new wiring
+left outside the port skew bound would take a twin of its own clock buffer; the 14 ps
+are the sign-off's +10 ps target and 4 ps for its extraction.
 
 Implementation targets
 ----------------------

@@ -27,7 +27,6 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_sink_cluster -sink_clustering_max_diameter $clock_sink_diameter \
     {*}[expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : ""}]
 read_constraints_with_tree
-estimate_parasitics -placement
 
 # clock pins of the flops behind each mux
 proc mux_sinks {} {

@@ -6,9 +6,11 @@ set design_input $::env(FLOW_BUILD)/5_route.odb
 set tree_built 1
 source flow/setup.tcl
 source flow/steps.tcl
+source flow/eco_steps.tcl
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+read_constraints
 report_stage 5_eco_before
 
 # In capture the four group trees are aligned again on the extracted wires, on the scan
@@ -133,11 +135,6 @@ set_dont_touch [get_cells $clock_muxes]
 # group skew limit of the group's earliest and latest other flop in shift, at SS and at FF.
 # The limit is 80 ps less a margin for the sign-off's extraction.
 set group_skew_limit 76.0
-proc clock_arrival {pin scene} {
-    with_output_to_variable text { report_arrival -scene $scene -digits 2 $pin }
-    if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} { error "clock: no arrival at [get_full_name $pin]" }
-    return $late
-}
 set moved_flops [dict create]
 foreach pin [get_pins {u_write_path.g_lane*.u_combine_lane.wdata*/CLK u_write_path.u_write_arbiter.response_*/CLK}] {
     dict set moved_flops [get_full_name $pin] 1
@@ -177,42 +174,10 @@ proc skew_fits {pins} {
 }
 
 # The sign-off holds the clock of every core_clk port register, the W register bytes aside,
-# within 5% of the period of their mean arrival in func. The ports' own registers are found
-# from the data ports, and a register that the choices below hang up the tree must stay
-# within that bound less a margin for the sign-off's extraction, at SS and at FF.
-set port_skew_limit [expr {0.05 * [get_property [get_clocks core_clk] period] - 4.0}]
-if {$port_skew_limit <= 0.0 || $port_skew_limit > 100.0} { error "clock: port skew bound of $port_skew_limit ps" }
-puts [format "clock: port registers held within %.2f ps of their mean" $port_skew_limit]
-set port_registers [dict create]
-foreach path [find_timing_paths -from [get_ports {vin_valid vin_data* vin_patch_start vin_restart vin_vertex_end axi_awready axi_wready axi_bvalid axi_bid* axi_bresp*}] \
-        -path_delay max -corner func_slow -group_path_count 5000 -endpoint_path_count 1] {
-    set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
-    if {[llength $cell] && [get_property $cell is_sequential]} { dict set port_registers [get_full_name $cell] 1 }
-}
-foreach path [find_timing_paths -to [get_ports {vin_ready axi_awvalid axi_awid* axi_awaddr* axi_awlen* axi_awsize* axi_awburst* axi_awlock axi_awcache* axi_awprot* axi_awqos* axi_wvalid axi_wdata* axi_wstrb* axi_wlast axi_bready}] \
-        -path_delay max -corner func_slow -group_path_count 5000 -endpoint_path_count 50] {
-    set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
-    if {[llength $cell] && [get_property $cell is_sequential]} { dict set port_registers [get_full_name $cell] 1 }
-}
-set port_clock_means [dict create]
-foreach scene {func_slow func_fast} {
-    set total 0.0
-    set count 0
-    foreach name [dict keys $port_registers] {
-        if {[regexp $lane_register_pattern $name]} continue
-        set total [expr {$total + [clock_arrival [get_pins "[get_name [get_cells $name]]/CLK"] $scene]}]
-        incr count
-    }
-    dict set port_clock_means $scene [expr {$total / $count}]
-    puts [format "clock: %d port registers, mean arrival %.1f ps in %s" $count [dict get $port_clock_means $scene] $scene]
-}
-proc port_skew_fits {pin} {
-    dict for {scene mean} $::port_clock_means {
-        if {abs([clock_arrival $pin $scene] - $mean) > $::port_skew_limit} { return 0 }
-    }
-    return 1
-}
-
+# within 5% of the period of their mean arrival in func; a register that the choices below
+# hang up the tree must stay within that bound less a margin for the sign-off's extraction,
+# at SS and at FF.
+measure_port_clocks
 # The W register delays of the clock tree stage rest on estimates, so each group's buffers in
 # front of its gate are set again on the extracted wires: one buffer more, one less or one
 # of another size, while that raises the lesser of the pin side and the ready side that will
@@ -398,38 +363,56 @@ for {set group 0} {$group < 4} {incr group} {
 
 # The lane groups' loaded and held flops register load and its complement straight from the
 # ready ports' first gates, whose nets are kept, so in capture their hold is short by the
-# skew allowed between the scan clocks. Each that falls under the margin takes the buffer in
-# front of D that keeps the most setup among those that bring its hold to the margin, or
-# else the one that brings hold nearest; setup repair below then takes back what it can.
+# skew allowed between the scan clocks. Each that falls under the margin takes the flop size
+# and flavour, and the buffer in front of D or none, that keep the most setup among those
+# that bring its hold to the margin, or else the pair that brings hold nearest; setup repair
+# below then takes back what it can. A flop's own hold time moves by a few picoseconds from
+# one size or flavour to another, which is often all that is missing, while the least
+# buffer costs some 20 ps of setup.
 set select_pad_cells {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
-proc flop_slacks {pin} {
-    set setup [worst [find_timing_paths -to $pin -path_delay max -corner func_slow -group_path_count 1]]
-    set hold inf
-    foreach mode $::modes {
-        foreach corner $::corners {
-            set hold [expr {min($hold, [worst [find_timing_paths -to $pin -path_delay min -corner ${mode}_$corner \
-                -group_path_count 1]])}]
-        }
-    }
-    list $setup $hold
+set select_flop_cells {}
+foreach flavour {L R} {
+    foreach size {1 2 3 4} { lappend select_flop_cells SDFHx${size}_ASAP7_75t_$flavour }
 }
-foreach pin [get_pins {u_write_path.g_group*.loaded*/D u_write_path.g_group*.held*/D}] {
+foreach pin_name [lmap pin [get_pins {u_write_path.g_group*.loaded*/D u_write_path.g_group*.held*/D}] { get_full_name $pin }] {
+    # a flop of another size or flavour has pins of its own, so the pin is found again by name
+    set pin [get_pins $pin_name]
     lassign [flop_slacks $pin] setup hold
     if {$hold >= $eco_hold_margin} continue
+    set flop [get_full_name [get_cells -of_objects $pin]]
+    set kept_flop [get_property [get_cells $flop] ref_name]
     # the placement can put the flop on a lane buffer's kept net
     unset_dont_touch [get_nets -of_objects $pin]
     set buffer [get_name [insert_buffer -buffer_cell [lindex $select_pad_cells 0] -load_pins $pin \
         -buffer_name select_hold -net_name select_hold]]
     set best {}
-    foreach cell $select_pad_cells {
-        replace_cell $buffer $cell
-        lassign [flop_slacks $pin] new_setup new_hold
-        set key [expr {$new_hold >= $eco_hold_margin ? $new_setup : $new_hold - 1000.0}]
-        if {![llength $best] || $key > [lindex $best 0]} { set best [list $key $cell $new_setup $new_hold] }
+    foreach flop_cell [concat [list $kept_flop] [lsearch -all -inline -exact -not $select_flop_cells $kept_flop]] {
+        replace_cell $flop $flop_cell
+        set pin [get_pins $pin_name]
+        foreach cell [concat {{}} $select_pad_cells] {
+            if {$cell eq ""} {
+                set kept_pad [get_property [get_cells $buffer] ref_name]
+                unbuffer $buffer
+            } else {
+                replace_cell $buffer $cell
+            }
+            lassign [flop_slacks $pin] new_setup new_hold
+            set key [expr {$new_hold >= $eco_hold_margin ? $new_setup : $new_hold - 1000.0}]
+            if {![llength $best] || $key > [lindex $best 0] + 0.1} {
+                set best [list $key $cell $new_setup $new_hold $flop_cell]
+            }
+            if {$cell eq ""} {
+                set buffer [get_name [insert_buffer -buffer_cell $kept_pad -load_pins $pin \
+                    -buffer_name select_hold -net_name select_hold]]
+            }
+        }
     }
-    replace_cell $buffer [lindex $best 1]
-    puts [format "hold: %s from %.1f to %.1f ps with %s, setup %.1f to %.1f ps" [get_full_name $pin] $hold \
-        [lindex $best 3] [lindex $best 1] $setup [lindex $best 2]]
+    lassign $best key cell new_setup new_hold flop_cell
+    replace_cell $flop $flop_cell
+    set pin [get_pins $pin_name]
+    if {$cell eq ""} { unbuffer $buffer } else { replace_cell $buffer $cell }
+    puts [format "hold: %s from %.1f to %.1f ps with %s and %s in front of D, setup %.1f to %.1f ps" \
+        [get_full_name $pin] $hold $new_hold $flop_cell [expr {$cell eq "" ? "nothing" : $cell}] $setup $new_setup]
 }
 
 # The earlier hold repairs padded the input ports' paths for the clock arrivals of their
@@ -541,9 +524,9 @@ foreach name [dict keys $response_flops] {
         insert_buffer -buffer_cell $tap -load_pins $clock_pin -buffer_name response_clock -net_name response_clock
     }
     set after [response_score $d_pin]
-    puts [format "clock: %s on %s (%d up)%s after %d hold buffers out: setup %.1f to %.1f ps, hold %.1f to %.1f ps" $name \
+    puts [format "clock: %s on %s (%d up)%s after %d hold buffers out: setup %.1f to %.1f ps, hold %.1f to %.1f ps, %s ps off the port registers' mean" $name \
         [$net getName] [lsearch $ways $net] [expr {$tap eq "" ? "" : " through $tap"}] $taken_out [lindex $before 1] \
-        [lindex $after 1] [lindex $before 2] [lindex $after 2]]
+        [lindex $after 1] [lindex $before 2] [lindex $after 2] [port_offsets [get_pins "[get_name [get_cells $name]]/CLK"]]]
 }
 
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
@@ -657,6 +640,9 @@ if {$trimmed_cells > 0} {
         if {[lindex $best 3] < $eco_hold_margin} { lappend still_short [get_full_name [get_cells -of_objects $pin]] }
     }
     foreach name $still_short { hang_clock $name }
+    # A register hung earlier on its tree launches earlier too, so the hold of the paths it
+    # starts is repaired again.
+    if {[llength $still_short]} { repair_hold $eco_hold_margin }
 }
 
 # Hold repair pads a path in whole delay cells, so a path that it leaves short of the setup
@@ -719,4 +705,5 @@ detailed_route -output_drc $build/reports/eco.drc.rpt \
 save_stage 5_eco
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+read_constraints
 report_stage 5_eco

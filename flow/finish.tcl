@@ -1,4 +1,4 @@
-set design_input $::env(FLOW_BUILD)/5_eco.odb
+set design_input $::env(FLOW_BUILD)/5_trim.odb
 set tree_built 1
 source flow/setup.tcl
 
@@ -15,6 +15,7 @@ file copy -force $build/6_final.def $final/xfb.def
 write_verilog -remove_cells [concat $fill_cells $tap_master] $final/xfb.v
 write_abstract_lef -bloat_occupied_layers $final/xfb.lef
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+read_constraints
 write_spef $final/xfb.spef
 write_sdc -no_timestamp $final/xfb.sdc
 file delete -force $final/scan

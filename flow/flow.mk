@@ -30,8 +30,9 @@ $(eval $(call flow_stage,4_global_route,flow/global_route.tcl flow/steps.tcl,$(F
 	global_route,$(FLOW_DIR)/3_repair.odb,FLOW_MODE=all))
 $(eval $(call flow_stage,5_route,flow/route.tcl flow/steps.tcl,$(FLOW_DIR)/4_global_route.sum,route,\
 	$(FLOW_DIR)/4_global_route.odb,FLOW_MODE=all))
-$(eval $(call flow_stage,5_eco,flow/eco.tcl flow/steps.tcl flow/bank_straps.tcl,$(FLOW_DIR)/5_route.sum,eco,$(FLOW_DIR)/5_route.odb,FLOW_MODE=all))
-$(eval $(call flow_stage,6_final,flow/finish.tcl,$(FLOW_DIR)/5_eco.sum,finish,$(FLOW_DIR)/5_eco.odb))
+$(eval $(call flow_stage,5_eco,flow/eco.tcl flow/steps.tcl flow/eco_steps.tcl flow/bank_straps.tcl,$(FLOW_DIR)/5_route.sum,eco,$(FLOW_DIR)/5_route.odb,FLOW_MODE=all))
+$(eval $(call flow_stage,5_trim,flow/trim.tcl flow/steps.tcl flow/eco_steps.tcl,$(FLOW_DIR)/5_eco.sum,trim,$(FLOW_DIR)/5_eco.odb,FLOW_MODE=all))
+$(eval $(call flow_stage,6_final,flow/finish.tcl,$(FLOW_DIR)/5_trim.sum,finish,$(FLOW_DIR)/5_trim.odb))
 
 # GDS and the Liberty views, one session a corner, from the final database
 FINAL_DIR := $(FLOW_DIR)/final

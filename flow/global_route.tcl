@@ -5,6 +5,7 @@ source flow/steps.tcl
 
 route_globally $build/reports/global_route.congestion.rpt
 estimate_parasitics -global_routing
+read_constraints
 report_stage global_route
 repair_on_global_routes 4_global_route { repair_stage_timing $hold_margin }
 report_stage 4_global_route

@@ -10,4 +10,5 @@ detailed_route -output_drc $build/reports/route.drc.rpt \
 save_stage 5_route
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+read_constraints
 report_stage 5_route

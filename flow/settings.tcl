@@ -88,6 +88,14 @@ set detail_route_iterations 64
 # extraction read hold in capture better than the sign-off did
 set eco_hold_margin 10
 
+# the last setup on the routed database by flavour twins: the sign-off's target of +10 ps
+# and 4 ps for the sign-off's extraction, a swap at a time on the worst path of each
+# endpoint under it, for at most so many rounds and endpoints
+set trim_setup_target 14
+set trim_rounds_most 12
+set trim_endpoints_most 200
+set trim_least_gain 0.3
+
 # finish
 set view_grades {slow SS typical TT fast FF}
 set fill_cells {}

@@ -79,6 +79,23 @@ if {$mode eq "all"} {
     if {[info exists tree_built]} { set_propagated_clock [all_clocks] }
 }
 
+# Port budgets count from the mean clock arrival at the registers, and the constraints hold
+# it as the arrival at the one register nearest to it, chosen when they are read. Read on a
+# database without parasitics, that register can sit 10 ps off the mean once the wires are
+# estimated or extracted, so each stage reads the constraints again once its wires are set.
+proc read_constraints {} {
+    if {$::mode eq "all"} {
+        foreach timed $::modes {
+            set_mode $timed
+            read_sdc -mode $timed constraints/xfb_$timed.sdc
+            set_propagated_clock [all_clocks]
+        }
+    } else {
+        read_sdc constraints/xfb_$::mode.sdc
+        set_propagated_clock [all_clocks]
+    }
+}
+
 # wires
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer

@@ -9,6 +9,7 @@ proc repair_hold {margin} {
 # another mode's hold stay.
 proc repair_setup {} {
     estimate_parasitics -placement
+    read_constraints
     repair_design
     repair_timing -setup -setup_margin $::setup_margin -skip_buffer_removal
 }
@@ -21,11 +22,11 @@ proc repair_stage_timing {hold_margin} {
 }
 
 # Port budgets count from the mean arrival at the registers, which the tree has just set, so the
-# constraints are read again once it stands.
+# constraints are read again once it stands, on the placement's wires.
 proc read_constraints_with_tree {} {
     set ::clock_tree_built 1
-    read_sdc constraints/xfb_$::mode.sdc
-    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    read_constraints
 }
 
 # The north band carries the input broadcast and the W select, so the lower layers keep room

@@ -10,6 +10,7 @@ if {[[ord::get_db_block] designIsRouted]} {
 } else {
     estimate_parasitics -placement
 }
+if {[info exists tree_built]} { read_constraints }
 report_stage $stage
 report_clock_skew -setup > $build/reports/$stage.$mode.skew.rpt
 report_clock_latency > $build/reports/$stage.$mode.latency.rpt
