@@ -20,11 +20,11 @@ come from run 44, the sign-off run of release 2.1, whose main-outline layout rel
 rebuilds byte for byte, unless another run is named.
 
 These notes describe release 2.2 (commit ``d1f2ea5``). The head carries the vertex input's
-mend for a first beat waiting in the skid buffer, whose new layouts (runs 77 and 78) are
-not a release: the main outline is signed off below the +10 ps setup target, and the
-narrow outline is not signed off. Their clock insertion delays, hold buffer counts and
-drops differ from the figures below and are not given here. Release 2.2 itself does not have the
-mend: with the ring full and the AXI side stalled, a one-beat vertex that waits in the
+mend for a first beat waiting in the skid buffer. Its new layouts of both outlines (runs
+80 and 81) are signed off and meet the release targets, but they are not a release: no
+release run was made and no hand-off views were written for them, and their clock
+insertion delays, hold buffer counts and drops differ from the figures below and are not
+given here. Release 2.2 itself does not have the mend: with the ring full and the AXI side stalled, a one-beat vertex that waits in the
 skid buffer can take the forced restart of a later ``ENABLE`` rise, which drops one
 triangle and shifts the next strip by a vertex, and its link error and
 ``STATUS.VERTEX_OPEN`` follow the buffer instead of the port (*run record 74*).

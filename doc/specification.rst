@@ -933,12 +933,12 @@ run 44).
 The port budgets count from the mean arrival at the registers, and the chip balances
 its partners to the insertion delays in the integration notes. In the flow the
 constraints hold that mean as the arrival at the one register nearest to it, chosen when
-they are read; read on a database without parasitics, that register sat 5 to 11 ps off
-the mean once the wires were extracted, and every port path moved by as much. Each stage
-after the clock tree therefore reads the constraints again once its wires are estimated
-or extracted, and the timing views and the hand-off constraints are written from the
-constraints read on the extracted wires. Release 1.2 padded each
-functional clock at its root to release 1.1's insertion delays. The insertion delays of
+they are read. Read on a database without parasitics, that register stood off the mean
+once the wires were estimated or extracted, and the port paths moved by 3 to 16 ps
+(*run record 79*). Each stage after the clock tree therefore reads the constraints again
+once its wires are estimated or extracted, and the timing views and the hand-off
+constraints are written from the constraints read on the extracted wires. Release 1.2
+padded each functional clock at its root to release 1.1's insertion delays. The insertion delays of
 release 2.0 are new, so the roots are no longer padded, and those of release 2.1 moved
 again with the new placement of the port registers. The integration notes give the
 figures of each release.

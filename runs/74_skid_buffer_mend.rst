@@ -1,4 +1,4 @@
-The skid buffer mend: runs 74 to 79
+The skid buffer mend: runs 74 to 78
 ===================================
 
 Commit ``43be9ca`` takes a vertex's close, its keep or drop and its link error at the

@@ -800,3 +800,33 @@ area without taps and fill.
      - 0 router, 0 deck
      - 9,220
      - `74_skid_buffer_mend.rst`
+   * - 79
+     - ``72a95d0`` to ``ac92303``, work trees, both outlines
+     - probes of the port reference; ECO and trim trials; sign-off ``slack`` of two trial layouts
+     - +13.4 (main), +13.6 (narrow)
+     - 0
+     - +2.3 (main), +6.6 (narrow)
+     - 0 to 2 gcells
+     - not run
+     - not read
+     - `79_port_budgets_trim.rst`
+   * - 80
+     - ``8560cb8``, clean checkout, main
+     - whole sign-off, PASS (27 passed; lock not applicable there, passed on its own), own checks exit 0, release targets 7 of 7
+     - +12.3
+     - 0
+     - +7.9
+     - 0
+     - 0 router, 0 deck
+     - 9,323
+     - `79_port_budgets_trim.rst`
+   * - 81
+     - ``8560cb8``, clean checkout, narrow
+     - whole sign-off, PASS (28 passed), own checks exit 0, release targets 7 of 7
+     - +14.9
+     - 0
+     - +5.2
+     - 2 in 2 gcells
+     - 0 router, 0 deck
+     - 9,265
+     - `79_port_budgets_trim.rst`
